@@ -135,7 +135,16 @@ module regressor_generator (
   logic [4:0] column;
   logic       first_order;
 
-  assign beat = active && (step >= STEP_FIRST_BEAT) && (step <= STEP_LAST_BEAT);
+  // beat and square_load equal active && step in their ranges, decoded a cycle early
+  // from the step count so that the multiplier operand select leaves a register
+  always_ff @(posedge clk) begin
+    if (rst || cancel || row_request) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= active && (step >= STEP_FIRST_BEAT - 6'd1) && (step <= STEP_LAST_BEAT - 6'd1);
+    end
+  end
+
   assign first_order = column < 5'd6;
 
   always_ff @(posedge clk) begin
@@ -186,7 +195,13 @@ module regressor_generator (
 
   assign feedback_i = sample_data[15:0];
   assign feedback_q = sample_data[31:16];
-  assign square_load = active && (step >= STEP_FIRST_TAP) && (step <= STEP_LAST_TAP);
+  always_ff @(posedge clk) begin
+    if (rst || cancel || row_request) begin
+      square_load <= 1'b0;
+    end else begin
+      square_load <= active && (step >= STEP_FIRST_TAP - 6'd1) && (step <= STEP_LAST_TAP - 6'd1);
+    end
+  end
 
   always_comb begin
     if (beat) begin

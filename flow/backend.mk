@@ -33,11 +33,12 @@ $(FLOW)/final.gds: $(FLOW)/final.odb
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(macro).lef)
 	$(call run_step,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz \
 	  -rd design_name=dpd_reconf \
 	  -rd in_def=$(FLOW)/final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file= \
 	  -rd out_file=$(FLOW)/final.gds \
 	  -rd tech_file=$(FLOW)/klayout.lyt \

@@ -24,10 +24,19 @@ proc load_constraints {mode} {
   }
 }
 
+# The flow works in the functional mode with scan_en and test_mode left free, so that
+# repair buffers the scan enable's fanout and repairs hold on the shift paths too.
+# Sign-off and the mode checks hold both pins by case analysis, as the SDC does.
+proc load_flow_constraints {} {
+  load_constraints func
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
+
 proc open_stage {checkpoint} {
   load_libraries
   read_db build/flow/$checkpoint.odb
-  load_constraints func
+  load_flow_constraints
   source $::platform/setRC.tcl
 }
 

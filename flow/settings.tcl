@@ -6,17 +6,26 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # libraries
 set std_groups {AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz}
-set vt_flavors {RVT LVT}
-set slow_libs {}
-foreach vt $vt_flavors {
-  foreach group $std_groups {
-    lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list @ $vt] $group]
+# Synthesis maps to RVT and LVT. Placement, repair and the clock tree may also use
+# SLVT, whose share of the cells is held to the specification's limit by the cell
+# report after routing.
+set synth_vt_flavors {RVT LVT}
+set vt_flavors {RVT LVT SLVT}
+proc vt_libs {flavors} {
+  set libs {}
+  foreach vt $flavors {
+    foreach group $::std_groups {
+      lappend libs $::lib_dir/asap7sc7p5t_[string map [list @ $vt] $group]
+    }
   }
+  return $libs
 }
+set synth_libs_ss [vt_libs $synth_vt_flavors]
+set slow_libs [vt_libs $vt_flavors]
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_256x34}
 set macro_libs [lmap name $macro_masters {set name $lib_dir/$name.lib}]
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
-set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef]
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [lmap name $macro_masters {set name $lef_dir/$name.lef}]
 
 # synthesis

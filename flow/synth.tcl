@@ -6,7 +6,7 @@ file mkdir $out build/flow/lib
 
 # abc does not read gzip, so the libraries are unpacked once
 set synth_libs {}
-foreach lib $slow_libs {
+foreach lib $synth_libs_ss {
   set plain build/flow/lib/[file rootname [file tail $lib]]
   if {[file extension $lib] ne ".gz"} {
     set plain build/flow/lib/[file tail $lib]

@@ -10,7 +10,7 @@ foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
 }
 read_db build/flow/cts.odb
 set ::clock_tree_built 1
-load_constraints func
+load_flow_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -79,10 +79,18 @@ if {$overflow == 0} {
   repair_design
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
   detailed_placement
-  utl::teeStringBegin
-  global_route -end_incremental -congestion_report_file build/flow/reports/groute_congestion_repair.rpt
-  set overflow [overflow_of [utl::teeStringEnd]]
+  global_route -end_incremental
   check_placement -verbose
+
+  # The incremental route prints no congestion table, so the repaired placement is
+  # routed once more in full and its table read.
+  utl::teeStringBegin
+  global_route \
+    -congestion_iterations 20 \
+    -congestion_report_file build/flow/reports/groute_congestion_repair.rpt \
+    -allow_congestion \
+    -verbose
+  set overflow [overflow_of [utl::teeStringEnd]]
   estimate_parasitics -global_routing
 }
 

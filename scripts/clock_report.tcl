@@ -2,6 +2,9 @@
 # clock's source, and skew is the spread of that arrival over every sink of the
 # clock at one corner. Sinks are register clock pins and SRAM clock pins. Clock
 # gates are left out because they drive the tree and are not its end points.
+# Both are nominal figures, as a tree is specified: clock_report removes the timing
+# derates of the session first (5% on-chip variation), so it is called after every
+# timing report of a stage.
 
 proc clock_sinks {} {
   set sinks {}
@@ -45,6 +48,7 @@ proc sink_arrivals {pin} {
 }
 
 proc clock_report {summary_file sinks_file {insertion_limit 350} {skew_limit 80}} {
+  unset_timing_derate
   sta::worst_slack_cmd max
   set macros 0
   set table {}
@@ -81,7 +85,7 @@ proc clock_report {summary_file sinks_file {insertion_limit 350} {skew_limit 80}
 
   set failures 0
   set report [open $summary_file w]
-  puts $report "late rising arrival at register and SRAM clock pins, propagated clocks"
+  puts $report "rising arrival at register and SRAM clock pins, propagated clocks, without derates"
   puts $report "limits: insertion $insertion_limit ps, skew $skew_limit ps"
   puts $report "SRAM clock pins: $macros"
   puts $report ""

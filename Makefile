@@ -4,7 +4,7 @@ THREADS ?= 4
 SIGNOFF_CORES ?= 6
 export TMPDIR ?= /tmp
 
-.PHONY: all check vectors schedule bench mutants early floorplan-check signoff clean
+.PHONY: all check vectors schedule bench mutants early floorplan-check signoff final-checks clean
 
 all: place
 
@@ -40,8 +40,24 @@ check: vectors
 	$(MAKE) -j2 mutants place
 	$(MAKE) early floorplan-check
 
-signoff: place
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# The whole sign-off: every stage to GDS, then the command and the project's own checks
+# of what it does not measure. Every check runs even when an earlier one fails, and
+# the target fails if any did. RECORD=1 also writes runs/signoff.csv (--record).
+signoff: $(FLOW)/final.gds
+	@failed=""; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# scan shift through every chain of the final netlist, four-state reset check, and the
+# clock, SLVT and utilization figures that the finish stage reports
+final-checks: $(FLOW)/final.gds
+	@failed=""; \
+	DATABASE=$(FLOW)/final.odb DFT_WORK=build/dft/final scripts/scan_shift.sh || failed="$$failed scan-shift"; \
+	scripts/xcheck.sh || failed="$$failed xcheck"; \
+	scripts/finish_figures.sh $(FLOW)/reports || failed="$$failed figures"; \
+	if [ -n "$$failed" ]; then echo "final checks: failed:$$failed"; exit 1; fi; \
+	echo "final checks: pass"
 
 clean:
 	rm -rf build/*

@@ -1,10 +1,14 @@
 FLOW ?= build/flow
 
-.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest scan-shift-final
 
 # chains traced and flushed on the placed database
 scan-shift: $(FLOW)/place.odb
 	scripts/scan_shift.sh
+
+# chains traced and flushed on the final, routed database
+scan-shift-final: $(FLOW)/final.gds
+	DATABASE=$(FLOW)/final.odb DFT_WORK=build/dft/final scripts/scan_shift.sh
 
 # X or Z on a control output after both resets, on the synthesized netlist
 xcheck: $(FLOW)/synth/dpd_reconf.v
@@ -16,3 +20,24 @@ scan-shift-selftest: $(FLOW)/place.odb
 
 xcheck-selftest: $(FLOW)/synth/dpd_reconf.v
 	scripts/xcheck.sh --skip-reset ring | grep "^XCHECK FAIL"
+
+# The finish figures pass on a copy of the reports whose results all read pass, and
+# fail on that copy with one clock row failed, with the typical corner's row left
+# out, and with the SLVT line left out.
+.PHONY: figures-selftest
+figures-selftest: $(FLOW)/final.gds
+	rm -rf build/figures_selftest && mkdir -p build/figures_selftest
+	for case in good clock corner slvt; do \
+	  mkdir -p build/figures_selftest/$$case; \
+	  cp $(FLOW)/reports/finish.rpt $(FLOW)/reports/finish_cells.rpt $(FLOW)/reports/finish_clock.rpt build/figures_selftest/$$case/; \
+	  sed -i -E 's/^((clk|ring_clk) .*) (pass|FAIL)$$/\1 pass/' build/figures_selftest/$$case/finish_clock.rpt; \
+	  sed -i -E 's/^(slvt_share_pct [0-9.]+, limit [0-9]+): (pass|FAIL)$$/\1: pass/' build/figures_selftest/$$case/finish_cells.rpt; \
+	done
+	sed -i -E '0,/^clk +slow .* pass$$/s/ pass$$/ FAIL/' build/figures_selftest/clock/finish_clock.rpt
+	sed -i -E '/^clk +typical /d' build/figures_selftest/corner/finish_clock.rpt
+	sed -i '/^slvt_share_pct/d' build/figures_selftest/slvt/finish_cells.rpt
+	scripts/finish_figures.sh build/figures_selftest/good
+	! scripts/finish_figures.sh build/figures_selftest/clock
+	! scripts/finish_figures.sh build/figures_selftest/corner
+	! scripts/finish_figures.sh build/figures_selftest/slvt
+	@echo "figures selftest: passes on the good copy, fails on each bad one"

@@ -2,10 +2,13 @@ source flow/open.tcl
 source scripts/clock_report.tcl
 source scripts/cell_report.tcl
 
-# slow and fast corners
-define_corners slow fast
+# slow, typical and fast corners, for the clock report at each
+define_corners slow typical fast
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty -corner slow $lib
+}
+foreach lib [concat [string map {_SS_ _TT_} $slow_libs] $macro_libs] {
+  read_liberty -corner typical $lib
 }
 foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
   read_liberty -corner fast $lib
@@ -38,24 +41,27 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] build/flow/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/flow/final.spef
-read_spef -corner slow build/flow/final.spef
-read_spef -corner fast build/flow/final.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner build/flow/final.spef
+}
 
 # reports
-set clock_failures [clock_report build/flow/reports/finish_clock.rpt build/flow/reports/finish_clock_sinks.tsv]
 set slvt_failure [cell_report build/flow/reports/finish_cells.rpt]
-set report [open build/flow/reports/finish.rpt w]
-puts $report "routed and filled, extracted parasitics"
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $report "$corner setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
-  puts $report "$corner setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
-  puts $report "$corner hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
-  puts $report "$corner hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]"
-}
-puts $report "clock_limit_failures $clock_failures"
-puts $report "slvt_limit_failure $slvt_failure"
-close $report
-puts [exec cat build/flow/reports/finish.rpt]
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > build/flow/reports/finish_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > build/flow/reports/finish_hold.rpt
+set summary [list "routed and filled, extracted parasitics"]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  lappend summary "$corner setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+  lappend summary "$corner setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+  lappend summary "$corner hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+  lappend summary "$corner hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]"
+}
+# last, since it removes the derates
+set clock_failures [clock_report build/flow/reports/finish_clock.rpt build/flow/reports/finish_clock_sinks.tsv]
+lappend summary "clock_limit_failures $clock_failures"
+lappend summary "slvt_limit_failure $slvt_failure"
+set report [open build/flow/reports/finish.rpt w]
+puts $report [join $summary "\n"]
+close $report
+puts [exec cat build/flow/reports/finish.rpt]

@@ -43,7 +43,7 @@ check: vectors
 # The whole sign-off: every stage to GDS, then the command and the project's own checks
 # of what it does not measure. Every check runs even when an earlier one fails, and
 # the target fails if any did. RECORD=1 also writes runs/signoff.csv (--record).
-signoff: $(FLOW)/final.gds
+signoff: $(FLOW)/final.gds $(FLOW)/reports/final.png
 	@failed=""; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \

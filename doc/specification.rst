@@ -466,7 +466,9 @@ The macros' pins are all on one vertical edge on M4, so every macro stays
 upright (R0 or MY), faced so that its pins open on a channel. Pin channels
 are 10.8 um wide, because each macro input needs room for about five hold
 buffers. Other macro edges keep a 2 um halo, and channels narrower than
-20 um get soft placement blockages. The clock port sits at the middle of the
+20 um get soft placement blockages. The pin channels keep a 6.7 um band of
+rows between the halos, for the SRAMs' clock buffers and the hold buffers of
+their inputs. The clock port sits at the middle of the
 south edge, and the south factor pair stands 10.8 um clear of its column.
 
 =========================  ==========  ===================================
@@ -493,8 +495,14 @@ hung on the register tree rather than on a tree of their own, so that the
 banks and their neighbouring flops see the same insertion delay. ring_clk is
 built from the north port. The targets are at most 350 ps of insertion
 delay and 80 ps of skew to every flop and SRAM clock pin at every corner,
-measured by ``scripts/clock_report.tcl``. Clock buffers and clock gates are
-LVT.
+measured by ``scripts/clock_report.tcl`` as nominal arrivals of the rising
+edge, without the 5% on-chip-variation derates of timing. Clock buffers and
+clock gates are SLVT, a BUFx24 beside the clk pin drives the wire to the
+tree's root, each SRAM has a BUFx24 of its own in its pin channel, and three
+rounds of measurement at SS copy the drivers of late leaf groups as
+repeaters and put early leaf buffers in RVT (``flow/cts.tcl``). SLVT cells,
+clock and logic, are at most 32% of the cells, counted by
+``scripts/cell_report.tcl`` after routing.
 
 Late change
 -----------

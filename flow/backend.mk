@@ -1,26 +1,29 @@
-BACKEND_STAGES := cts groute route finish
+BACKEND_STAGES := cts groute route fix finish
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: $(BACKEND_STAGES) gds
+.PHONY: $(BACKEND_STAGES) gds picture-final
 
-$(foreach stage,cts groute route,$(eval $(stage): $(FLOW)/$(stage).odb))
+$(foreach stage,cts groute route fix,$(eval $(stage): $(FLOW)/$(stage).odb))
 finish: $(FLOW)/final.gds
 
 hash_inputs_cts = $(FLOW)/place.hash flow/cts.tcl scripts/clock_report.tcl $(STAGE_COMMON)
 hash_inputs_groute = $(FLOW)/cts.hash flow/groute.tcl $(STAGE_COMMON)
 hash_inputs_route = $(FLOW)/groute.hash flow/route.tcl $(STAGE_COMMON)
-hash_inputs_finish = $(FLOW)/route.hash flow/finish.tcl scripts/cell_report.tcl scripts/clock_report.tcl $(STAGE_COMMON)
+hash_inputs_fix = $(FLOW)/route.hash flow/fix.tcl $(STAGE_COMMON)
+hash_inputs_finish = $(FLOW)/fix.hash flow/finish.tcl scripts/cell_report.tcl scripts/clock_report.tcl $(STAGE_COMMON)
 previous_cts := place
 previous_groute := cts
 previous_route := groute
+previous_fix := route
 $(FLOW)/cts.hash: $(FLOW)/place.hash
 $(FLOW)/groute.hash: $(FLOW)/cts.hash
 $(FLOW)/route.hash: $(FLOW)/groute.hash
-$(FLOW)/finish.hash: $(FLOW)/route.hash
+$(FLOW)/fix.hash: $(FLOW)/route.hash
+$(FLOW)/finish.hash: $(FLOW)/fix.hash
 
-$(foreach stage,cts groute route,$(eval $(call stage_rule,$(stage))))
+$(foreach stage,cts groute route fix,$(eval $(call stage_rule,$(stage))))
 
-$(FLOW)/final.odb: $(FLOW)/finish.hash | $(FLOW)/route.odb
+$(FLOW)/final.odb: $(FLOW)/finish.hash | $(FLOW)/fix.odb
 	$(call run_step,finish,$(OPENROAD) flow/finish.tcl)
 
 # The layer file names its LEFs relative to the DEF's folder, as KLayout reads them
@@ -46,3 +49,8 @@ $(FLOW)/final.gds: $(FLOW)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
 gds: $(FLOW)/final.gds
+
+$(FLOW)/reports/final.png: $(FLOW)/final.odb
+	$(call run_step,picture_final,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+
+picture-final: $(FLOW)/reports/final.png

@@ -13,7 +13,7 @@ foreach lib [concat [string map {_SS_ _TT_} $slow_libs] $macro_libs] {
 foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
   read_liberty -corner fast $lib
 }
-read_db build/flow/route.odb
+read_db build/flow/fix.odb
 set ::clock_tree_built 1
 load_constraints func
 set_propagated_clock [all_clocks]

@@ -6,11 +6,10 @@ if {![grt::have_routes]} {
   utl::error FLW 70 "build/flow/groute.odb holds no global route"
 }
 
-# detailed routing
+# detailed routing, on the layers that set_routing_layers gives
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set drc_file build/flow/reports/route_drc.rpt
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] \
   -output_drc $drc_file \
   -output_maze build/flow/logs/route_maze.log \
   -drc_report_iter_step 5 \

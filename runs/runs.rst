@@ -3,9 +3,9 @@ Runs
 
 Each row is a run that decided something. Slack is setup at the SS corner
 (0.63 V, 100 C) with 5% OCV, 30 ps uncertainty and the 1.45 late derate on
-the SRAM arcs, with ideal clocks, since no clock tree is built yet. Hold,
-overflow and DRC are not measured before routing. Cells are those of the
-placed database, buffers, taps and scan flops included. Every figure that
+the SRAM arcs; the place rows use ideal clocks. Hold is not measured before
+the clock tree, nor overflow and DRC before routing. Cells are those of the
+stage's database, buffers, taps and scan flops included. Every figure that
 involves SRAM timing rests on their typical-only views and is an estimate.
 
 =====  ===========================  ======  =======  =======  ====  ========  ===  =======  ==========
@@ -20,8 +20,19 @@ P4     parameter copies kept,       place   -5.7     -16.1    .     .         . 
 C1     clock tree on P3             cts     -29.5    -346     +9.4  .         .    114,768  .
 G1     global route                 groute  .        .        .     yes       .    114,768  .
 G3     clock NDR removed            groute  -140.7   -24,230  -9.8  0         .    114,768  .
+P5     phase flags registered,      place   -0.5     -0.5     .     .         .    107,896  14,560 um2
+       SLVT read, scan_en free
+C2     SLVT tree, root buffer       cts     +0.4     0        +7.0  .         .    116,822  .
+G4     global route on C2           groute  -76.9    .        -47.4 0         .    .        .
+P6     rows in the pin channels     place   -2.0     -2.7     .     .         .    109,851  14,618 um2
+C3     balancing, centre repeaters  cts     +0.5     .        +10.0 .         .    .        .
+C4     balancing, halfway repeaters cts     -0.4     -0.4     +9.1  .         .    117,317  .
+G5     global route on C4           groute  -46.3    -150.5   -7.7  0         .    118,500  .
 =====  ===========================  ======  =======  =======  ====  ========  ===  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
-(S1), Placement (P1 to P4), and Clock tree and global route (C1, G1 to G3).
-C1 and later rows use propagated clocks.
+(S1), Placement (P1 to P4), Clock tree and global route (C1, G1 to G3), and
+Second pass (P5 to G5). C1 and later rows use propagated clocks; hold is at
+FF. G4 and C3 stopped before their databases were saved, and their figures
+come from the logs. Slack in the G rows is before repair for G4 and after
+repair for G5.

@@ -1,0 +1,150 @@
+# Post-route timing repair on the routed database
+# The last setup and hold misses are repaired on extracted parasitics: the repaired
+# and new cells are legalized with every other cell held, the wires of each net whose
+# pins changed are taken out, and those nets are routed again.
+source flow/open.tcl
+
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db build/flow/route.odb
+set ::clock_tree_built 1
+load_flow_constraints
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Derates are not set per corner in one session, so the SRAMs take the fast corner's
+# early scale at both corners.
+set macro_cells [get_lib_cells [lmap name $macro_masters {string cat */ $name}]]
+set_timing_derate -cell_delay -early 0.72 $macro_cells
+set_timing_derate -cell_check -early 0.72 $macro_cells
+
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef build/flow/fix_work.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/fix_work.spef
+  }
+}
+
+proc timing_summary {} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines "$corner setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+    lappend lines "$corner setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+    lappend lines "$corner hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+    lappend lines "$corner hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]"
+  }
+  return $lines
+}
+
+extract
+set before [timing_summary]
+puts [join $before "\n"]
+
+# cells as routed: master and location
+set as_routed {}
+foreach inst [$block getInsts] {
+  dict set as_routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# legalize with the routed cells held where they are
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $as_routed [$inst getName]]
+      && [lindex [dict get $as_routed [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed: those of new, resized or moved cells
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $as_routed $name] && [dict get $as_routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "post-route repair: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+
+detailed_route \
+  -output_drc build/flow/reports/fix_drc.rpt \
+  -verbose 1
+
+set violations 0
+if {[file exists build/flow/reports/fix_drc.rpt]} {
+  set handle [open build/flow/reports/fix_drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+extract
+set after [timing_summary]
+set report [open build/flow/reports/fix.rpt w]
+puts $report "post-route repair, extracted parasitics"
+puts $report "before"
+puts $report [join $before "\n"]
+puts $report "after"
+puts $report [join $after "\n"]
+puts $report "changed_cells $changed_cells"
+puts $report "rerouted_nets [dict size $changed_nets]"
+puts $report "drc_violations $violations"
+puts $report "unrouted_nets $unrouted"
+puts $report "cells [llength [$block getInsts]]"
+close $report
+puts [exec cat build/flow/reports/fix.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > build/flow/reports/fix_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > build/flow/reports/fix_hold.rpt
+file delete build/flow/fix_work.spef
+
+if {$violations > 0 || $unrouted > 0} {
+  write_db build/flow/fix_rejected.odb
+  utl::error FLW 80 "post-route repair left $violations DRC violations and $unrouted unrouted nets"
+}
+save_stage fix

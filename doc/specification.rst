@@ -440,10 +440,12 @@ Floorplan
 
 The outline is a rectangle of aspect 2:1 with its long side east-west,
 sized by the floorplan script for 53% starting utilization, counted as
-standard cells and macros over the core. With the first synthesis at
-13,052 um2 of cells and the macros at 13,110 um2, the core is
-315.36 x 157.68 um in a die of 319.68 x 162.00 um (run P4 in runs/). The
-outline is fixed at RTL freeze.
+standard cells and macros over the core. The frozen RTL synthesizes to
+12,891 um2 of cells (100,435 cells), and the macros take 13,110 um2, so the
+core is 315.36 x 157.68 um (49,726 um2) in a die of 319.68 x 162.00 um
+(51,788 um2), 52.3% at the floorplan once the sides are rounded to the
+2.16 um grid (floorplan report of run P6 in runs/). This outline is fixed
+from RTL freeze on and is a target.
 
 Data flows from west to east, and the floorplan follows it:
 
@@ -503,6 +505,15 @@ rounds of measurement at SS copy the drivers of late leaf groups as
 repeaters and put early leaf buffers in RVT (``flow/cts.tcl``). SLVT cells,
 clock and logic, are at most 32% of the cells, counted by
 ``scripts/cell_report.tcl`` after routing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5121bc6, the last change to rtl/: the
+regressor generator's phase flags registered a cycle early, which the worst
+paths of the first clock tree called for. Every later change to the RTL needs
+a reason from a report, a review finding or a failing test, and the late
+change below is made as an ECO on the closed block.
 
 Late change
 -----------

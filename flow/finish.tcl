@@ -27,7 +27,11 @@ set_timing_derate -cell_check -early 0.72 $macro_cells
 # fill
 # Plain fill only. Decap cells carry M1 shapes that can break spacing to wires that
 # are already routed.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# One filler of each flavor, since the filler beside a cell must carry its implant.
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -27,8 +27,29 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
+# Repair needs a clean route: its detailed route of the changed nets would otherwise
+# take up every violation of the block again. A route with violations is passed on
+# unchanged, and the report says so.
+set route_violations ""
+set handle [open build/flow/reports/route.rpt]
+foreach line [split [read $handle] "\n"] {
+  regexp {^drc_violations (\d+)$} $line -> route_violations
+}
+close $handle
+if {$route_violations eq ""} {
+  utl::error FLW 81 "build/flow/reports/route.rpt gives no drc_violations line"
+}
+if {$route_violations > 0} {
+  set report [open build/flow/reports/fix.rpt w]
+  puts $report "post-route repair skipped: the detailed route has $route_violations DRC violations"
+  close $report
+  puts [exec cat build/flow/reports/fix.rpt]
+  save_stage fix
+  exit 0
+}
+
+define_process_corner -ext_model_index 0 X
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef build/flow/fix_work.spef
   foreach corner {slow fast} {

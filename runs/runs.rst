@@ -8,31 +8,37 @@ the clock tree, nor overflow and DRC before routing. Cells are those of the
 stage's database, buffers, taps and scan flops included. Every figure that
 involves SRAM timing rests on their typical-only views and is an estimate.
 
-=====  ===========================  ======  =======  =======  ====  ========  ===  =======  ==========
-run    change                       stage   WNS ps   TNS ps   hold  overflow  DRC  cells    cell area
-=====  ===========================  ======  =======  =======  ====  ========  ===  =======  ==========
-S1     first synthesis, LANES = 1   synth   .        .        .     .         .    99,516   12,839 um2
-P1     first placement              place   +20.6    0        .     .         .    107,013  14,147 um2
-P2     regressor multipliers shared place   +2.7     0        .     .         .    104,301  13,977 um2
-P3     placement not timing driven  place   -2.7     -4.9     .     .         .    104,440  14,056 um2
-P4     parameter copies kept,       place   -5.7     -16.1    .     .         .    109,547  14,537 um2
-       Kogge-Stone adders
-C1     clock tree on P3             cts     -29.5    -346     +9.4  .         .    114,768  .
-G1     global route                 groute  .        .        .     yes       .    114,768  .
-G3     clock NDR removed            groute  -140.7   -24,230  -9.8  0         .    114,768  .
-P5     phase flags registered,      place   -0.5     -0.5     .     .         .    107,896  14,560 um2
-       SLVT read, scan_en free
-C2     SLVT tree, root buffer       cts     +0.4     0        +7.0  .         .    116,822  .
-G4     global route on C2           groute  -76.9    .        -47.4 0         .    .        .
-P6     rows in the pin channels     place   -2.0     -2.7     .     .         .    109,851  14,618 um2
-C3     balancing, centre repeaters  cts     +0.5     .        +10.0 .         .    .        .
-C4     balancing, halfway repeaters cts     -0.4     -0.4     +9.1  .         .    117,317  .
-G5     global route on C4           groute  -46.3    -150.5   -7.7  0         .    118,500  .
-=====  ===========================  ======  =======  =======  ====  ========  ===  =======  ==========
+===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
+run  change                        stage    WNS ps  TNS ps   hold   overflow  DRC     cells    cell area
+===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
+S1   first synthesis, LANES = 1    synth    .       .        .      .         .       99,516   12,839 um2
+P1   first placement               place    +20.6   0        .      .         .       107,013  14,147 um2
+P2   regressor multipliers shared  place    +2.7    0        .      .         .       104,301  13,977 um2
+P3   placement not timing driven   place    -2.7    -4.9     .      .         .       104,440  14,056 um2
+P4   parameter copies kept,        place    -5.7    -16.1    .      .         .       109,547  14,537 um2
+     Kogge-Stone adders
+C1   clock tree on P3              cts      -29.5   -346     +9.4   .         .       114,768  .
+G1   global route                  groute   .       .        .      yes       .       114,768  .
+G3   clock NDR removed             groute   -140.7  -24,230  -9.8   0         .       114,768  .
+P5   phase flags registered,       place    -0.5    -0.5     .      .         .       107,896  14,560 um2
+     SLVT read, scan_en free
+C2   SLVT tree, root buffer        cts      +0.4    0        +7.0   .         .       116,822  .
+G4   global route on C2            groute   -76.9   .        -47.4  0         .       .        .
+P6   rows in the pin channels      place    -2.0    -2.7     .      .         .       109,851  14,618 um2
+C3   balancing, centre repeaters   cts      +0.5    .        +10.0  .         .       .        .
+C4   balancing, halfway repeaters  cts      -0.4    -0.4     +9.1   .         .       117,317  .
+G5   global route on C4            groute   -46.3   -150.5   -7.7   0         .       118,500  .
+R1   detailed route, stopped       route    .       .        .      .         28,252  .        .
+R2   detailed route, 2 iterations  route    .       .        .      .         16,070  .        .
+F1   fill, extraction, 3 corners   finish   -91.6   -1,424   -6.3   .         16,070  112,030  15,539 um2
+W1   whole sign-off run on F1      signoff  -91.6   -1,424   -6.3   .         16,070  .        15,539 um2
+===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
-(S1), Placement (P1 to P4), Clock tree and global route (C1, G1 to G3), and
-Second pass (P5 to G5). C1 and later rows use propagated clocks; hold is at
+(S1), Placement (P1 to P4), Clock tree and global route (C1, G1 to G3),
+Second pass (P5 to G5), Detailed routing (R1, R2) and Whole sign-off run (W1).
+DRC is the router's count: violations after R1's second repair iteration, and
+markers in its report for R2 and later. F1 counts cells without taps and fill. C1 and later rows use propagated clocks; hold is at
 FF. G4 and C3 stopped before their databases were saved, and their figures
 come from the logs. Slack in the G rows is before repair for G4 and after
 repair for G5.

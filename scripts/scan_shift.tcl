@@ -31,6 +31,29 @@ dict for {chain entry} $chains {
   }
 }
 
+# nets that carry scan_en unchanged: the port's net and every net behind buffers on it,
+# since repair buffers the enable's fanout
+set enable_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $enable_nets [$net getName]]} {
+    continue
+  }
+  dict set enable_nets [$net getName] 1
+  foreach pin [$net getITerms] {
+    set cell [[[$pin getInst] getMaster] getName]
+    if {[$pin isInputSignal] && [regexp {^(BUF|HB)} $cell]} {
+      foreach output [[$pin getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 # every flop a scan flop on scan_en, and in exactly one chain
 set errors 0
 set scan_flops 0
@@ -40,7 +63,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $cell]} {
     incr scan_flops
     set enable [[$inst findITerm SE] getNet]
-    if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+    if {$enable eq "NULL" || ![dict exists $enable_nets [$enable getName]]} {
       puts "error: [$inst getName] has SE off scan_en"
       incr errors
     }

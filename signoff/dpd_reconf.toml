@@ -41,12 +41,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
 
-# shift bypasses the reset synchronizers, so the reset pins reach the flops through the bypass mux
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
-reason = "test_mode selects the raw reset in scan shift, where both clocks stand at 100 MHz under the tester's control"
+# Scan shift bypasses the reset synchronizers. The crossings check does not search the
+# shift mode, which only shifts the chains, so it has no entry of its own: one that
+# named the bypass matched nothing (run W1).
 
 [[crossing]]
 scheme = "reset"
@@ -56,12 +53,12 @@ reason = "asynchronous reset inputs, each sampled by its own reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["req_ring", "ack_core", "u_reset_core.rst"]
+from = ["req_ring", "ack_core", "u_reset_core.rst_stretched"]
 reason = "handshake request and acknowledge, and the core's reset state seen by the ring node, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["addr_ring", "wdata_ring", "write_ring", "rdata_core", "status_core"]
+from = ["addr_ring", "u_core_port.wdata_ring", "u_core_port.write_ring", "rdata_core", "status_core"]
 reason = "handshake payload, held without reset while the request or the acknowledge is high"
 
 # Drive and load of every port, and a short budget where the specification gives none

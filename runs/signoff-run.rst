@@ -1,0 +1,70 @@
+Whole sign-off run
+==================
+
+Run W1 is ``make signoff RECORD=1`` on the routed database of run R2 after
+the finish stage (run F1), commit e5a0f24: ``signoff run
+signoff/dpd_reconf.toml --record`` with 12 jobs (34 minutes), then the
+project's final checks. Its figures are in runs/signoff.csv. Verdict::
+
+    SIGNOFF FAIL dpd_reconf (not signed off): 7 passed; failed: gatesim, equiv,
+    structure, placement, macros, grid, antenna, power, ir, corners, parasitics,
+    sdc, constrained, exceptions, record; open: rtl, crossings, routing, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Each check under "failed" failed only on its pending row, which the run asked
+to remove, since nothing under it failed any more: gatesim (the bench passes
+on the synthesized and the final netlist), equiv, structure, placement,
+macros, grid, antenna (the kit has no antenna rules), power (178.86 mW on the
+workload), ir (0.67% on VDD and 0.92% on VSS, against 3%), corners,
+parasitics, sdc, constrained, exceptions and record. Those rows are removed.
+
+The misses, each now a row of ``signoff/pending``:
+
+==========  ==================================================================
+check       figure and cause
+==========  ==================================================================
+rtl         6,727 of 13,732 registers' next states and the ce_in of the four
+            transform banks differ from the RTL, while equiv (final against
+            synthesized) and gatesim pass; not diagnosed yet
+crossings   18 crossings without an entry and three entries that matched
+            nothing: the names were written from the RTL and the ring port's
+            payload registers are u_core_port.wdata_ring and write_ring, the
+            reset state is u_reset_core.rst_stretched, and the shift mode is not
+            searched. With the entries corrected, ``--only lock,crossings``
+            (own ``--out``) passes 5 of 5 items
+routing     16,070 router markers, 9,911 of the shorts against the supply's
+            via stacks (runs/routing.rst)
+drc         spacing, width and bend errors on M3 and M4 from the same wires
+lvs         95 shorts, VDD to VSS among them, from the same wires
+slack       setup at SS -91.6 ps on 51 endpoints (TNS -1.424 ns), worst
+            u_solver.lane_slot[1] to residual_lane[5]; hold at FF -6.3 ps on 37
+            shift endpoints into the residual slots, in both modes
+clocks      34 of 13,357 register clock pins over 60 ps of slew at TT, worst
+            89.5 ps
+electrical  439 pins over the 0.32 ns slew limit at SS and 3 at TT; 15 input
+            ports reach logic with no buffer
+==========  ==================================================================
+
+The slack figures equal the finish stage's own (-91.6 ps and -6.3 ps), which
+reads the same extraction rules.
+
+Project checks after the command (``make final-checks``):
+
+- ``scripts/xcheck.sh``: XCHECK PASS, 998 clk and 269 ring_clk cycles without
+  X or Z on a control output, on the synthesized netlist.
+- ``scripts/finish_figures.sh``: the clock misses at every corner, the SLVT
+  share passes::
+
+      clock clk fast: insertion 269.9 ps, skew 83.8 ps: FAIL
+      clock clk slow: insertion 362.3 ps, skew 88.5 ps: FAIL
+      clock clk typical: insertion 301.4 ps, skew 83.9 ps: FAIL
+      clock ring_clk fast: insertion 93.8 ps, skew 6.2 ps: pass
+      clock ring_clk slow: insertion 146.9 ps, skew 8.7 ps: pass
+      clock ring_clk typical: insertion 111.5 ps, skew 6.4 ps: pass
+      SLVT share 3.9% of cells, limit 32%: pass
+      core utilization 58.0% (reported, no limit after placement)
+
+- ``scripts/scan_shift.sh`` on the final database stopped before simulating:
+  it required every SE pin on the scan_en net itself, and repair now buffers
+  that net (13,353 errors). The script now accepts the nets behind buffers on
+  scan_en; its run on the final database is given below.

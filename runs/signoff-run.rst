@@ -67,4 +67,7 @@ Project checks after the command (``make final-checks``):
 - ``scripts/scan_shift.sh`` on the final database stopped before simulating:
   it required every SE pin on the scan_en net itself, and repair now buffers
   that net (13,353 errors). The script now accepts the nets behind buffers on
-  scan_en; its run on the final database is given below.
+  scan_en. Run again on the final database (``make scan-shift-final``, after
+  W1): ``SCAN SHIFT PASS: 16 chains, 1907 cycles`` in 265 s, and its
+  self-test on the placed database still fails on the broken chain 7
+  (``SCAN SHIFT FAIL: 1 of 16 chains``).

@@ -64,7 +64,8 @@ Closed:
   grid, scan, placement, clock tree, global route, detailed route, post-route
   repair, fill and final database, GDS.
 - 16 scan chains stitched by location; a scan shift simulation of every
-  chain (`make scan-shift`, `make scan-shift-final`) and a four-state Icarus
+  chain (`make scan-shift`, and `make scan-shift-final`, which passes on the
+  routed netlist of run F1) and a four-state Icarus
   simulation of the synthesized netlist (`make xcheck`), each with a
   self-test that must fail.
 - CI: the bench, mutants and coverage, the flow through placement, the

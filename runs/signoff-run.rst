@@ -64,6 +64,10 @@ Project checks after the command (``make final-checks``):
       SLVT share 3.9% of cells, limit 32%: pass
       core utilization 58.0% (reported, no limit after placement)
 
+  ``make figures-selftest`` (after W1) passes on copies of these reports with
+  every result set to pass, and fails on each of three bad copies: one clock
+  row failed, the typical row left out, the SLVT line left out.
+
 - ``scripts/scan_shift.sh`` on the final database stopped before simulating:
   it required every SE pin on the scan_en net itself, and repair now buffers
   that net (13,353 errors). The script now accepts the nets behind buffers on

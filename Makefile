@@ -58,7 +58,7 @@ signoff: $(FLOW)/final.gds $(FLOW)/reports/final.png
 # clock, SLVT and utilization figures that the finish stage reports
 final-checks: $(FLOW)/final.gds
 	@failed=""; \
-	DATABASE=$(FLOW)/final.odb DFT_WORK=build/dft/final scripts/scan_shift.sh || failed="$$failed scan-shift"; \
+	DATABASE=$(FLOW)/final.odb CHAINS=$(FLOW)/reports/scan_chains_fix.txt DFT_WORK=build/dft/final scripts/scan_shift.sh || failed="$$failed scan-shift"; \
 	scripts/xcheck.sh || failed="$$failed xcheck"; \
 	scripts/finish_figures.sh $(FLOW)/reports || failed="$$failed figures"; \
 	if [ -n "$$failed" ]; then echo "final checks: failed:$$failed"; exit 1; fi; \

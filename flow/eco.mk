@@ -43,7 +43,7 @@ $(ECO)/src.done: $(ECO)/src.hash
 # the frozen script for sign-off's comparison, and with the cut wires kept for the
 # patch, which flow/eco.tcl takes from it.
 ECO_KEEP := $(ECO_SRC)/build/flow/synth_keep/dpd_reconf.v
-hash_inputs_eco = $(FLOW)/finish.hash $(ECO)/src.hash flow/eco.tcl flow/eco_synth.tcl scripts/eco_netlist.py $(STAGE_COMMON)
+hash_inputs_eco = $(FLOW)/finish.hash $(ECO)/src.hash flow/eco.tcl flow/fix_extract.tcl flow/eco_synth.tcl scripts/eco_netlist.py $(STAGE_COMMON)
 
 eco: $(ECO)/final.gds $(ECO)/reports/final.png
 

@@ -30,6 +30,12 @@ set macro_cells [get_lib_cells [lmap name $macro_masters {string cat */ $name}]]
 set_timing_derate -cell_delay -early 0.72 $macro_cells
 set_timing_derate -cell_check -early 0.72 $macro_cells
 
+# the frozen route's extracted parasitics, for the nets that the change keeps
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/flow/final.spef"}]
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_spef
+}
+
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set db [ord::get_db]
@@ -259,16 +265,27 @@ dict for {room insts} $room_of {
 }
 
 # legalize with every routed cell held where it is
+# New and resized cells keep a site from their neighbours, as in the post-route repair
+# (the router found no access point on pins beside new cells in run X2, DRT-1231).
 proc legalize {} {
   set held {}
+  set padded {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::as_routed [$inst getName]]
         && [lindex [dict get $::as_routed [$inst getName]] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } elseif {[$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
+      lappend padded $inst
     }
   }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -363,31 +380,19 @@ proc snapshot {} {
   return $cells
 }
 
-route_changed $as_routed $touched_nets $reports/eco_drc_patch.rpt
-
-# repair on extracted parasitics, as after the frozen route
-# Every cell of the patched route is held in legalization, the new ones too.
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::eco_out/final.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::eco_out/final.spef
-  }
-}
-extract
+# repair, then one route of the patch and the repair together
+# The unchanged nets keep the frozen route's extracted parasitics; the patch's and the
+# repair's new nets are timed on estimates (EST-0027), which the margins cover.
+# Extraction rewrites the wires that it reads (odb::orderWires), and a database routed
+# again after it diverged in run X1, so no extraction runs in this session.
 set patched [timing_summary]
-set as_patched [snapshot]
-set original $as_routed
-set as_routed $as_patched
-global_route -start_incremental
-set hold_margin 10
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+set eco_setup_margin 10
+set eco_hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
 legalize
-set violations [route_changed $as_patched {} $reports/eco_drc.rpt]
-set as_routed $original
+set violations [route_changed $as_routed $touched_nets $reports/eco_drc.rpt]
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -444,7 +449,12 @@ write_db $eco_out/final.odb
 write_def $eco_out/final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_out/final.v
 
-extract
+# extraction of the ECO database, in a session of its own
+exec env FIX_DB=$eco_out/final.odb FIX_SPEF=$eco_out/final.spef FIX_SUMMARY=$reports/eco_after.txt FIX_PATHS=$reports/eco \
+  openroad -exit -no_init flow/fix_extract.tcl > $reports/eco_extract.log 2>@1
+set handle [open $reports/eco_after.txt]
+set after [split [string trim [read $handle]] "\n"]
+close $handle
 set report [open $reports/eco.rpt w]
 puts $report "late change on $eco_db, extracted parasitics"
 if {[file exists $before_report]} {
@@ -457,10 +467,10 @@ if {[file exists $before_report]} {
   }
   close $handle
 }
-puts $report "after the patch, before repair"
+puts $report "after the patch, before repair (estimates on the new nets)"
 puts $report [join $patched "\n"]
 puts $report "after"
-puts $report [join [timing_summary] "\n"]
+puts $report [join $after "\n"]
 dict for {kind count} $kinds {
   puts $report "cells_$kind $count"
 }
@@ -470,8 +480,6 @@ puts $report "drc_violations $violations"
 puts $report "unrouted_nets $unrouted"
 close $report
 puts [exec cat $reports/eco.rpt]
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_hold.rpt
 
 if {$violations > 0 || $unrouted > 0} {
   utl::error FLW 95 "the ECO route left $violations DRC violations and $unrouted unrouted nets"

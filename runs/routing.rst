@@ -103,8 +103,77 @@ setup -66.0 ps at SS and hold -5.0 ps at FF, inserted 133 slew buffers and
 (697 cells new, resized or moved, and the clk net of the three markers).
 Its detailed route read guides for all 115,523 nets and started the 0th
 iteration over the whole block; at 30% it counted 1,775,900 violations, and
-it was stopped after 25 minutes. The cause is not found. The repair
+it was stopped after 25 minutes. The cause was found later (next section). The repair
 ran on wire-load estimates for the new nets (EST-0027), since no parasitics
-were estimated after the incremental global route started. Until this is
-understood the fix stage passes R3's database on unrepaired, so the setup,
-hold and slew misses of R3 stand in the whole run.
+were estimated after the incremental global route started. Until the cause was
+found the fix stage passed R3's database on unrepaired, so the setup, hold and
+slew misses of R3 stood in run S3.
+
+Cause of X1's divergence
+------------------------
+
+Two probes on R3's database, outside the flow (scratch scripts, not
+committed), 8 threads:
+
+- A: R3's database read and routed again at once, with no change, no global
+  route and no extraction. The router read 864,778 guides, took the existing
+  wires as the nets' initial routing and ran its 0th iteration in its
+  incremental mode (nets that keep their wires are not ripped up). The 0th
+  iteration took 28.5 minutes (R3's took 36) and ended with 31 violations
+  (Metal Spacing 5 on M1 and 13 on M2, Min Width 4 on M3, Rect Only 6 on M3
+  and 3 on M4), where R3's report had kept 3; the 1st iteration, again over
+  every tile in this mode, still had 31 at 30%, when the probe was stopped to
+  free the machine. A re-read route thus costs about three sweeps of the
+  block before the router's marker-only iterations.
+- B: five nets' wires taken out between ``global_route -start_incremental``
+  and ``-end_incremental`` in a fresh session. The incremental global route
+  reported 0 routed nets and zero demand on every layer: in a session that
+  read a routed database it knows no route, and nets whose wires are taken
+  out without a netlist change keep their stored guides.
+
+The difference between A and X1 is the extraction: X1 extracted parasitics
+(``extract_parasitics``) in the session that it then routed and saved. The
+extractor reorders every net's wire encoding in place (``odb::orderWires``),
+and that rewrite does not keep the geometry; OpenROAD's issue "extract_parasitics
+corrupts the routing it measures" reports the same (0 to 599 violations on a
+clean route). The router then saw the rewritten wires of every net.
+
+The fix stage now extracts only in sessions of their own
+(``flow/fix_extract.tcl``), which write a SPEF and never a database; the
+repair session reads that SPEF. The ECO script does the same.
+
+Runs X2 and X3: post-route repair with extraction apart
+-------------------------------------------------------
+
+Both ran the new fix stage on R3's database: extraction in its own session
+(setup -66.0 ps at SS, hold -5.0 ps at FF, as in X1), the scan tail change of
+chain 15 (u_ring.core_reset_sync moved behind u_ring.u_reset_sync.stage), the
+clock trunk's seven nets at three times the width (the port's net clk at the
+pin's width), then repair_design (144 nets, 246 buffers), repair_timing for
+setup (129 cells resized, 120 of them flavor swaps in place; +9.8 ps against
+the 10 ps margin on estimates) and for hold (491 buffers), legalization with
+the routed cells held, and a detailed route of the 1,412 changed nets. X3
+differs from X2 only by one site of padding around the new and resized cells.
+
+=====  ===========  ==========  ============================================
+run    after 0th    after 1st   2nd iteration
+=====  ===========  ==========  ============================================
+X2     7,351        446         stopped at 70% (357 counted): DRT-1231
+X3     7,612        about 400   stopped at 70% (315 counted): DRT-1231
+=====  ===========  ==========  ============================================
+
+Each 0th and 1st iteration took 28 to 30 minutes at a peak of 41.5 GB. Both
+runs stopped on the same pins, which the router found without an access
+point::
+
+    [ERROR DRT-1231] Pin u_solver.lane_slot\[0\]$_SDFFE_PP0P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_solver.u_boundary.x_i_pipe\[1\]\[6\]$_SDFF_PN0_/D does not have access point
+
+So the new cells' neighbourhood is not the cause, and the cause is not found.
+The 0th iteration's markers were shorts (1,034 on M2, 968 on M3, 902 on M4),
+end-of-line keep-outs and cut spacing, where the new nets' guides, made by an
+incremental global route that knows no existing route (probe B), cross
+routed wires. The fix stage now keeps the timing repair off, makes the scan
+and trunk changes only, writes its database before the route
+(build/flow/fix_pre_route.odb) for probes of the router, and passes R3's route
+on unchanged if the router stops (run X4, in the run table).

@@ -49,3 +49,16 @@ incremental route as the post-route repair, which diverged in run X1. The 28
 new flops are scan flops that are on no chain. The repair and hold buffers
 still to come will add to the 763 cells, and may take cells added past its
 goal of 800.
+
+Script changes after run X1's diagnosis
+---------------------------------------
+
+The cause of X1's divergence (the routing record: extraction rewrote the
+wires of the session that then routed) applied to the ECO script too, which
+extracted between its two detailed routes. ``flow/eco.tcl`` now reads the
+frozen route's SPEF for the unchanged nets, repairs the patch with margins
+of 10 ps on estimates for the new nets, legalizes the new and resized cells
+with a site of padding, routes once, and extracts the written ECO database
+only in ``flow/fix_extract.tcl``. This version has not run. The frozen fix
+stage's route of repaired nets stopped on DRT-1231 (runs X2 and X3), and the
+ECO's route of its repair nets may meet the same stop.

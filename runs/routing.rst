@@ -177,3 +177,25 @@ routed wires. The fix stage now keeps the timing repair off, makes the scan
 and trunk changes only, writes its database before the route
 (build/flow/fix_pre_route.odb) for probes of the router, and passes R3's route
 on unchanged if the router stops (run X4, in the run table).
+
+Run X4: scan tail and trunk changes only
+----------------------------------------
+
+X4 ran the fix stage with the timing repair off: the scan tail change of
+chain 15 and the trunk's seven nets, 10 nets to route again and no cell
+changed. The router's 0th iteration ended with 259 violations (Metal Spacing
+61 and Rect Only 49 on M4, where the trunk's wider wires run, shorts 24 on
+M4 and 19 on M5), its 1st with 35, and at 70% of its 2nd (28 counted) it
+stopped on the same pin as X2 and X3::
+
+    [ERROR DRT-1231] Pin u_solver.lane_slot\[0\]$_SDFFE_PP0P_/SE does not have access point
+
+The stop thus does not come from the timing repair: the router, reading R3's
+route again, loses that pin's access point once its 2nd iteration works
+near it. The stage passed R3's route on unchanged, as it is written to, so
+the fix database equals R3's and nothing of the scan or trunk change is in
+it. OpenROAD's issue "DRT: [ERROR DRT-1231] Pin _22197_/B does not have
+access point" reports a pin that pin access had served and the detailed
+router then found without an access point. Not yet tried: a probe on
+build/flow/fix_pre_route.odb of the pin's access points, and a route that
+ends after the 1st iteration and a second router session on its result.

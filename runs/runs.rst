@@ -40,6 +40,11 @@ G7   repair on the full route      groute   -19.7   -266.8   +0.7   0         . 
 R3   detailed route, normal        route    .       .        .      .         3       .        .
      iterations
 X1   post-route repair, stopped    fix      -66.0   .        -5.0   .         .       .        .
+X2   repair, extraction apart,     fix      -66.0   .        -5.0   .         357     .        .
+     router stopped (DRT-1231)
+X3   X2, new cells padded          fix      -66.0   .        -5.0   .         315     .        .
+X4   scan tail and trunk only,     fix      -66.0   .        -5.0   .         28      .        .
+     router stopped (DRT-1231)
 F2   R3 unrepaired, fill,          finish   -66.0   -1,000   -5.0   .         3       114,373  15,845 um2
      extraction, 3 corners
 S3   whole sign-off run on F2      signoff  -66.0   .        -9.2   .         3       .        15,845 um2
@@ -56,5 +61,8 @@ repair for G5 and G7. G6 stopped in its repair with an edge usage underflow
 of the incremental route (GRT-0229), before any figure. The slack of X1 is
 its extraction of R3 before repair; its detailed route was stopped in the 0th
 iteration with 1,775,900 violations counted (the detailed routing record).
-P9 and C6 were run again in this build with the same figures. The records of
+X2 to X4 give the slack of their extraction of R3 before repair and the
+violations counted when the router stopped in its 2nd iteration on DRT-1231
+(the detailed routing record). P9 and C6 were run again in this build with
+the same figures. The records of
 the grid and of R3 are Power grid of one-cut stacks and Detailed routing.

@@ -93,22 +93,33 @@ Open:
   (3 markers of clk at its port), drc (3 width errors of the clock trunk's
   double-width rule, an even multiple of the minimum width), slack and
   electrical (post-route repair off).
-- Post-route repair (`flow/fix.tcl`) is switched off: its detailed route of
-  the repaired nets in run X1 restarted the router over the whole block and
-  was stopped at 1,775,900 violations counted. Setup at SS misses by 66.0 ps
-  on the lane_column to residual_lane paths (the same class as in W1) and
-  hold at FF by 5.0 ps inside the residual slots.
-- The three clk markers at the port remain, because no repair route ran.
-- The ring's scan chain ends on the first stage of the ring node's reset
-  synchronizer, which the crossings check rejects; the stitch stage needs
-  to keep that flop off a chain's end, and every stage from there must run
-  again.
+- The post-route ECO (`flow/fix.tcl`) is scripted but does not reach the
+  database. Run X1's divergence was found to come from extraction, which
+  rewrites the wires of its session; extraction now runs apart
+  (`flow/fix_extract.tcl`). With that, runs X2 and X3 repaired slew, setup
+  (+9.8 ps against a 10 ps margin on estimates) and hold, and their route of
+  the 1,412 changed nets stopped in the router's 2nd iteration on pins
+  without an access point (DRT-1231); run X4, with only the scan tail change
+  of chain 15 and the clock trunk at three times the width, stopped on the
+  same pin (u_solver.lane_slot[0]/SE). The stage then passes R3's route on
+  unchanged, so setup at SS still misses by 66.0 ps (lane_column to
+  residual_lane), hold at FF by 5.0 ps, and the three clk markers, the
+  trunk's width errors and the ring chain's tail stand
+  (runs/routing.rst). The timing repair is off in the stage until the stop
+  is understood; the stage writes its database before the route for probes.
+- The stitch stage looks for first synchronizer stages four gates deep with
+  buffers counted, and the core reset's buffer tree hid the ring node's
+  reset synchronizer from it; the fix stage's test passes buffers at no
+  depth, but the stitch stage itself is unchanged, since changing it would
+  rebuild every stage from the chains on.
 - The whole run was made stage by stage in one build of commit 92e108a, not
   from an empty build/.
 - The late change's ECO (runs/eco.rst): the patch is found, checked by
   simulation, placed and routed globally on the frozen database (763 cells
   added, 1,563 nets), but its detailed route, repair and sign-off have not
   run, so dpd_reconf_eco is not signed off and release 1.0 is not made.
+  The ECO script now routes once and extracts apart, as the fix stage
+  does; that version has not run.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps

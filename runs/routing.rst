@@ -196,6 +196,11 @@ near it. The stage passed R3's route on unchanged, as it is written to, so
 the fix database equals R3's and nothing of the scan or trunk change is in
 it. OpenROAD's issue "DRT: [ERROR DRT-1231] Pin _22197_/B does not have
 access point" reports a pin that pin access had served and the detailed
-router then found without an access point. Not yet tried: a probe on
-build/flow/fix_pre_route.odb of the pin's access points, and a route that
-ends after the 1st iteration and a second router session on its result.
+router then found without an access point. A probe on build/flow/fix_pre_route.odb of X4 (scratch script, pin access
+only, 8 threads) gave each of the three pins that the router named one
+preferred access point: u_solver.lane_slot[0]/SE (SDFHx1, mirrored) on M1,
+and u_solver.u_boundary.x_i_pipe[1][6]/D and u_solver.u_residual.entry[1][545]/D
+on M2. Pin access itself thus serves the pin, and the point is lost in the
+router's 2nd iteration, as in that issue. Not yet tried: a route that ends
+after the 1st iteration and a second router session on its result, or the
+flop moved by a site before the route.

@@ -344,15 +344,22 @@ detailed_placement
 # clean once the rule was taken off. The tree is built without a rule because
 # repair_timing can stop on one (ODB-0445). The rule is set ahead of the balancing,
 # so that the measurement sees the trunk as it will be routed.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The width is three times the minimum: at twice, the wire ends were 48 nm wide on M4
+# and M5, an even multiple of the minimum width, which the deck forbids (M4.W.3 twice
+# on clknet_1_0_0_clk and M5.W.3 on clknet_0_clk, run S3). The clk port's own net
+# takes no rule, since there the wide wire met the minimum-width pin in off-grid
+# rectangles (Rect Only, runs R3 and S3).
+create_ndr -name clock_trunk -spacing {*2} -width {*3}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 set level [list [$block findNet clk]]
 for {set depth 0} {$depth < 4} {incr depth} {
   set next {}
   foreach net $level {
-    $net setNonDefaultRule $trunk_rule
-    incr trunk_nets
+    if {![llength [$net getBTerms]]} {
+      $net setNonDefaultRule $trunk_rule
+      incr trunk_nets
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set output [[$iterm getInst] findITerm Y]

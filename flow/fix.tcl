@@ -1,9 +1,10 @@
 # Post-route ECO on the routed database
 # The last misses of the routed design are mended here, as a scripted ECO:
 # - scan chains that end on a first synchronizer stage are reordered at their tail;
-# - the clock trunk's nets, whose double-width rule gives wire ends of an even
-#   multiple of the minimum width (M4.W.3 and M5.W.3 in run S3), are routed again at
-#   three times the width, and the clk port's net at the pin's own width;
+# - clock trunk nets with a double-width rule, whose wire ends are an even multiple
+#   of the minimum width (M4.W.3 and M5.W.3 in run S3), are routed again at three
+#   times the width, and the clk port's net at the pin's own width (the tree stage
+#   now builds the trunk so, and then there is nothing to change);
 # - slew, setup and hold are repaired on extracted parasitics.
 # Unchanged cells are held, new and resized cells are legalized, and only the nets
 # whose pins or rules changed lose their wires and are routed again. Extraction runs
@@ -294,12 +295,24 @@ if {$repair_timing_after_route} {
 # times the width instead, an odd multiple on every clock layer. The clk port's own
 # net, where the wide wire met the minimum-width pin in off-grid rectangles (Rect
 # Only, run R3), takes no rule.
+# The tree stage now builds the trunk with that rule, and then this section finds
+# no net with an even width.
+proc even_width_rule {rule} {
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [$layer_rule getLayer]
+    if {[$layer_rule getWidth] % (2 * [$layer getWidth]) == 0} {
+      return 1
+    }
+  }
+  return 0
+}
 create_ndr -name clock_trunk_odd -spacing {*2} -width {*3}
 set odd_rule [$block findNonDefaultRule clock_trunk_odd]
 set trunk_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"
+      || !([even_width_rule $rule] || [llength [$net getBTerms]])} {
     continue
   }
   if {[llength [$net getBTerms]]} {
@@ -367,6 +380,25 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     mark_net [$iterm getNet]
   }
+}
+# Nothing to route: the routed database goes on as it is, since a detailed route of
+# an unchanged block still sweeps it whole (28.5 minutes for its 0th iteration in
+# probe A, the detailed routing record).
+if {$changed_cells == 0 && $flavor_swaps == 0 && [dict size $changed_nets] == 0} {
+  set report [open $block_report w]
+  puts $report "post-route ECO: no change (timing repair [expr {$repair_timing_after_route ? "on" : "off"}])"
+  puts $report "before"
+  puts $report [join $before "\n"]
+  puts $report "scan_chains_reordered $reordered"
+  puts $report "trunk_nets_rerouted [llength $trunk_nets]"
+  puts $report "flavor_swaps $flavor_swaps"
+  puts $report "rerouted_nets 0"
+  puts $report "drc_violations $route_violations"
+  close $report
+  puts [exec cat $block_report]
+  file copy -force build/flow/route.odb build/flow/fix.odb
+  file delete $spef_before
+  exit 0
 }
 dict for {name net} $changed_nets {
   set wire [$net getWire]

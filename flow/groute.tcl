@@ -73,13 +73,21 @@ set before_repair [timing_summary]
 puts [join $before_repair "\n"]
 
 # repair on global route parasitics
-set hold_margin 10
+# Margins over the routed and extracted figures: in run S3 (after G7's repair with no
+# slew margin and 10 ps of hold margin) 95 pins were over the 0.32 ns slew limit at SS,
+# the worst at 0.382 ns, 19% over, and hold at FF missed by 9.2 ps. Slew and
+# capacitance are therefore repaired with 25% of margin and hold with 20 ps, and
+# setup with 20 ps, since setup lost 46 ps from G7 to the extracted route.
+set hold_margin 20
+set groute_setup_margin 20
+set slew_margin 25
+set cap_margin 25
 # The incremental route stopped with a usage underflow on an edge (GRT-0229, run G6)
 # once the tree's trunk rule was set before the balancing. Repair therefore works on
 # the parasitics of the full route, and the repaired placement is routed again in full.
 if {$overflow == 0} {
-  repair_design
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup_margin $groute_setup_margin -hold_margin $hold_margin -repair_tns 100
   detailed_placement
   check_placement -verbose
 

@@ -50,7 +50,15 @@ proc fan_in {net depth} {
     return $found
   }
   set inst [$pin getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]] || $depth == 0} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [lappend found $inst]
+  }
+  # buffers and inverters cost no depth: the core reset's buffer tree hid the ring
+  # node's reset synchronizer from a search of four gates (crossings, run S3)
+  if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    return [concat $found [fan_in [[$inst findITerm A] getNet] $depth]]
+  }
+  if {$depth == 0} {
     return [lappend found $inst]
   }
   foreach input [$inst getITerms] {
@@ -77,8 +85,8 @@ foreach inst [$block getInsts] {
 }
 
 # A first synchronizer stage samples a reset input or a flop of the other domain, here
-# through up to four gates (a test bypass, say), and must not end a chain, since scan_out
-# would then load its metastable output. Payload registers are caught too, which is harmless.
+# through up to four gates (a test bypass, say) and any buffers, and must not end a
+# chain, since scan_out would then load its metastable output. Payload registers are caught too, which is harmless.
 set first_stage [dict create]
 dict for {inst port} $domain_of {
   foreach source [fan_in [[$inst findITerm D] getNet] 4] {

@@ -96,11 +96,12 @@ global_route -start_incremental
 
 # ---------------------------------------------------------------------------------
 # scan chain tails
-# The stitch stage looks for first synchronizer stages four gates deep, and the buffer
-# tree of the core reset hid the ring node's reset synchronizer from it: chain 15 ended
-# on u_ring.u_reset_sync.stage (crossings, run S3). Here buffers and inverters are
-# passed at no depth, and a chain that ends on a first stage gets its last other flop
-# moved to the end.
+# The stitch stage looked for first synchronizer stages four gates deep with buffers
+# counted, and the buffer tree of the core reset hid the ring node's reset
+# synchronizer from it: chain 15 ended on u_ring.u_reset_sync.stage (crossings, run
+# S3). Both stages now make the same test, two gates deep with buffers and inverters
+# passed at no depth; here it is repeated on the routed netlist, and a chain that
+# ends on a first stage gets its last other flop moved to the end.
 proc driver_of {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {

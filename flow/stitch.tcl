@@ -85,11 +85,18 @@ foreach inst [$block getInsts] {
 }
 
 # A first synchronizer stage samples a reset input or a flop of the other domain, here
-# through up to four gates (a test bypass, say) and any buffers, and must not end a
-# chain, since scan_out would then load its metastable output. Payload registers are caught too, which is harmless.
+# through up to two gates (the reset's test bypass, say) and any buffers and
+# inverters, and must not end a chain, since scan_out would then load its metastable
+# output. Buffers cost no depth, since the core reset's buffer tree hid the ring
+# node's reset synchronizer (D behind four buffers, an inverter and two gates from
+# rst_n) from a search of four gates that counted them (crossings, run S3). Two gates
+# is the depth: a search of four gates past buffers reached rst_n from 11,478 of the
+# 13,678 flops through their reset gates and left chain 1 without another flop to end
+# on (run W2's first start), and one gate missed that synchronizer. Payload registers
+# that sample the other domain so near are caught too, which is harmless.
 set first_stage [dict create]
 dict for {inst port} $domain_of {
-  foreach source [fan_in [[$inst findITerm D] getNet] 4] {
+  foreach source [fan_in [[$inst findITerm D] getNet] 2] {
     if {$source in {rst_n ring_rst_n} || ([dict exists $domain_of $source] && [dict get $domain_of $source] ne $port)} {
       dict set first_stage $inst 1
     }

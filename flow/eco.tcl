@@ -358,7 +358,36 @@ proc route_changed {snapshot touched drc_file} {
     utl::warn FLW 94 "ECO_STOP=groute: stopped before detailed routing, $::eco_out/eco_groute.odb written"
     exit 0
   }
-  detailed_route -output_drc $drc_file -verbose 1
+  # A detailed route on a routed block can stop with DRT-1231 on a pin of a net that
+  # was not touched: runs X2 to X4 stopped so in the router's 2nd iteration, on pins
+  # that pin access had served. The wires of the nets named are taken out too, keeping
+  # their guides, and the route runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+    if {![llength $pins] || $attempt == 3} {
+      utl::error FLW 96 "ECO detailed route stopped in attempt $attempt: $message"
+    }
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 97 "DRT-1231 names $pin, whose instance is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set ::rerouted_nets [$net getName] 1
+      puts "eco: route attempt $attempt stopped on $pin without an access point; [$net getName] loses its wires too"
+    }
+  }
   set violations 0
   if {[file exists $drc_file]} {
     set handle [open $drc_file]

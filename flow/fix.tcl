@@ -299,9 +299,12 @@ if {$repair_timing_after_route} {
 # The tree stage now builds the trunk with that rule, and then this section finds
 # no net with an even width.
 proc even_width_rule {rule} {
-  foreach layer_rule [$rule getLayerRules] {
-    set layer [$layer_rule getLayer]
-    if {[$layer_rule getWidth] % (2 * [$layer getWidth]) == 0} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] % (2 * [$layer getWidth]) == 0} {
       return 1
     }
   }

@@ -97,3 +97,55 @@ sink (344.4 ps at SS), 5.6 ps inside the 350 ps target before routing. After
 hold and setup repair, setup WNS at SS was -22.8 ps (TNS -68.1 ps) and hold
 +9.6 ps at FF, on 120,511 cells. The routed figures are in the whole-run
 record.
+
+Run C7
+------
+
+Run C7 (the tree stage of the whole run W2, commit 4ce0a74) builds C6's tree
+with the trunk rule at three times the minimum width and double spacing on
+six nets (clk_regs, clknet_0_clk, clknet_1_0_0_clk, clknet_1_1_0_clk,
+clknet_0_clk_regs, clknet_port_clk), and with no rule on the clk port's own
+net. At twice the width the trunk's wire ends were an even multiple of the
+minimum width, which the deck forbids (M4.W.3 and M5.W.3 in run S3), and the
+port net's wide wire met the pin in off-grid rectangles (run R3). Figures at
+the placement parasitics::
+
+    clock     corner  sinks    min_ps    max_ps skew_ps     sram_ps  result
+    clk       fast    13586     177.8     235.1    57.2     207-235  pass
+    clk       slow    13586     267.7     339.8    72.1     306-340  pass
+    ring_clk  fast      114      91.4     100.2     8.7           -  pass
+    ring_clk  slow      114     145.7     160.3    14.6           -  pass
+
+On the routed and extracted database of run F3 (finish stage of W2), from
+build/flow/reports/finish_clock.rpt::
+
+    clock     corner  sinks    min_ps    max_ps skew_ps     sram_ps  result
+    clk       fast    13586     188.2     245.2    57.0     211-245  pass
+    clk       slow    13586     273.4     347.9    74.5     308-348  pass
+    clk       typical  13586     218.3     280.3    62.0     244-280  pass
+    ring_clk  fast      114      89.3      99.6    10.3           -  pass
+    ring_clk  slow      114     142.5     158.0    15.5           -  pass
+    ring_clk  typical    114     107.2     119.4    12.2           -  pass
+
+and by region (``scripts/clock_regions.py`` on build/flow/final.odb and
+finish_clock_sinks.tsv of F3), at SS::
+
+    corner region         kind   sinks  min_ps mean_ps  max_ps
+    slow   north-east     flop     421   284.9   302.7   318.8
+    slow   north-east     sram       4   315.9   323.1   330.1
+    slow   north-middle   flop    3871   274.8   308.5   336.1
+    slow   north-middle   sram       4   312.8   318.1   323.3
+    slow   north-west     flop    2612   287.8   312.1   342.4
+    slow   north-west     sram       4   318.9   333.3   347.9
+    slow   south-east     flop    1814   273.4   303.8   322.9
+    slow   south-east     sram       2   308.0   313.2   318.5
+    slow   south-middle   flop    2606   276.8   302.7   328.2
+    slow   south-middle   sram       4   315.5   318.8   321.9
+    slow   south-west     flop    2240   287.6   308.4   342.0
+    slow   south-west     sram       4   328.8   331.2   337.6
+
+Routing and G8's repair added 8.1 ps of insertion at SS (339.8 to 347.9 ps)
+and 2.4 ps of skew. The latest sink is now a north-west SRAM (347.9 ps), 2.1
+ps inside the 350 ps target, and the west flops gained most (up to 342 ps);
+why the west gained more was not read. The margin to the insertion target is
+thin; the tree was not changed for it.

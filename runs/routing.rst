@@ -204,3 +204,37 @@ on M2. Pin access itself thus serves the pin, and the point is lost in the
 router's 2nd iteration, as in that issue. Not yet tried: a route that ends
 after the 1st iteration and a second router session on its result, or the
 flop moved by a site before the route.
+
+Run R4: the tree and scan changes made before the route
+-------------------------------------------------------
+
+Run W2 (commit 4ce0a74, ``make signoff RECORD=1`` from an empty build/)
+makes in the tree and stitch stages what X4 could not bring to the database:
+the trunk's six nets below the port take a rule of three times the minimum
+width, the clk port's own net takes none (``flow/cts.tcl``), and the stitch
+stage ends chain 15 on u_ring.core_reset_sync (``flow/stitch.tcl``, the
+whole sign-off run record). Global route G8 repaired with margins
+(25% slew and capacitance, 20 ps setup and hold), which added 699 slew
+buffers on 332 nets and 6,447 hold buffers, and R4 routed it with the
+router's normal iteration count at 8 threads. Violations after each
+iteration, from the router's log::
+
+    26393 3049 1749 24 6 6 3 3 3 ... 3 0
+
+=====  ==========================  =========  ========  ==========  ===========
+run    tree rule                   after 0th  after 1st  final       time, peak
+=====  ==========================  =========  ========  ==========  ===========
+R3     double width, port net too  25,907     2,973      3           176 min,
+                                                                     38.1 GB
+R4     three widths, port net      26,393     3,049      0           57 min,
+       without                                                       38.5 GB
+=====  ==========================  =========  ========  ==========  ===========
+
+The last three markers, from the 6th iteration to the 20th, were off-grid
+rectangles (Rect Only) on M4 of clknet_1_0_0_clk at (103.40, 69.10 um), one
+of the trunk nets; the 25th iteration cleared them, and the router stopped
+there with none (build/flow/reports/route_drc.rpt-20.rpt and -25.rpt). R3's
+three markers at the clk port did not appear. Total wire 950,532 um,
+1,319,994 vias; check_antennas found no violation. The fix stage then found
+nothing to change (no chain ending on a first stage, no trunk net with an
+even width, repair off) and passed R4's route on without routing again.

@@ -48,6 +48,16 @@ X4   scan tail and trunk only,     fix      -66.0   .        -5.0   .         28
 F2   R3 unrepaired, fill,          finish   -66.0   -1,000   -5.0   .         3       114,373  15,845 um2
      extraction, 3 corners
 S3   whole sign-off run on F2      signoff  -66.0   .        -9.2   .         3       .        15,845 um2
+P10  W2's placement, first stages  place    -0.2    -0.2     .      .         .       112,868  14,862 um2
+     two gates deep past buffers
+C7   trunk at three widths, no     cts      -15.1   -26.1    +9.3   .         .       120,468  .
+     rule on the clk port's net
+G8   slew and capacitance margin   groute   -20.4   -44.6    -2.6   0         .       127,672  .
+     25%, setup and hold 20 ps
+R4   detailed route of G8          route    .       .        .      .         0       .        .
+F3   R4, no post-route change,     finish   -57.8   -523.8   -4.5   .         0       120,302  16,328 um2
+     fill, extraction, 3 corners
+W2   whole sign-off run on F3      signoff  -57.8   -523.8   -4.5   .         0       .        16,328 um2
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -66,3 +76,7 @@ violations counted when the router stopped in its 2nd iteration on DRT-1231
 (the detailed routing record). P9 and C6 were run again in this build with
 the same figures. The records of
 the grid and of R3 are Power grid of one-cut stacks and Detailed routing.
+P10 to W2 are the stages of run W2, ``make signoff RECORD=1`` from an empty
+build/ (the whole sign-off run record); G8's slack is after its repair and
+the full route that follows it, R4's DRC is the router's final count, and
+W2's the sign-off command's.

@@ -32,7 +32,10 @@ if {$route_violations > 100} {
   puts $report "post-route repair skipped: the detailed route has $route_violations DRC violations"
   close $report
   puts [exec cat $block_report]
+  # file copy keeps the source's time, and make would then take fix.odb as older
+  # than its hash and run the stage again (W2's final checks did)
   file copy -force build/flow/route.odb build/flow/fix.odb
+  file mtime build/flow/fix.odb [clock seconds]
   file copy -force build/flow/reports/scan_chains.txt build/flow/reports/scan_chains_fix.txt
   exit 0
 }
@@ -277,9 +280,9 @@ puts "scan ECO: $reordered chains reordered at their tail"
 # hold (491 buffers), and their detailed route of the 1,412 changed nets stopped in
 # its 2nd iteration both times, on the same pins without an access point (DRT-1231:
 # u_solver.lane_slot[0]/SE and u_solver.u_boundary.x_i_pipe[1][6]/D), with and
-# without a site of padding around the new cells. Until that is understood the
-# timing repair is off, and this stage makes only the scan and trunk changes.
-set repair_timing_after_route 0
+# without a site of padding around the new cells. A route that stops so now runs
+# again with the named pins' nets unrouted too (below), and the repair is on.
+set repair_timing_after_route 1
 set fix_setup_margin 10
 set fix_hold_margin 10
 if {$repair_timing_after_route} {
@@ -401,6 +404,7 @@ if {$changed_cells == 0 && $flavor_swaps == 0 && [dict size $changed_nets] == 0}
   close $report
   puts [exec cat $block_report]
   file copy -force build/flow/route.odb build/flow/fix.odb
+  file mtime build/flow/fix.odb [clock seconds]
   file delete $spef_before
   exit 0
 }
@@ -415,15 +419,50 @@ global_route -end_incremental
 # the changed database before its route, for probes of the router
 write_db build/flow/fix_pre_route.odb
 
-# A router that stops leaves the routed database unchanged: the stage passes R3's
-# route on, with the chains as stitched, and its report says why.
-if {[catch {detailed_route -output_drc build/flow/reports/fix_drc.rpt -verbose 1} message]} {
+# A detailed route on a routed block can stop with DRT-1231 on a pin of a net that
+# was not touched: runs X2 to X4 stopped so in the router's 2nd iteration, on pins
+# that pin access had served. The wires of the nets named are taken out too, keeping
+# their guides, and the route runs again, at most three times. A router that stops
+# for good leaves the routed database unchanged: the stage passes the route on, with
+# the chains as stitched, and its report says why.
+set route_stopped ""
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc build/flow/reports/fix_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+  if {![llength $pins] || $attempt == 3} {
+    set route_stopped "attempt $attempt: $message"
+    break
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 84 "DRT-1231 names $pin, whose instance is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set changed_nets [$net getName] $net
+    puts "fix: route attempt $attempt stopped on $pin without an access point; [$net getName] loses its wires too"
+  }
+}
+puts "fix: detailed route attempts $attempt"
+if {$route_stopped ne ""} {
+  set message $route_stopped
   set report [open $block_report w]
   puts $report "post-route ECO route stopped: $message"
   puts $report "the routed database goes on unchanged"
   close $report
   puts [exec cat $block_report]
   file copy -force build/flow/route.odb build/flow/fix.odb
+  file mtime build/flow/fix.odb [clock seconds]
   file copy -force build/flow/reports/scan_chains.txt build/flow/reports/scan_chains_fix.txt
   exit 0
 }
@@ -469,6 +508,7 @@ puts $report "trunk_nets_rerouted [llength $trunk_nets]"
 puts $report "changed_cells $changed_cells"
 puts $report "flavor_swaps $flavor_swaps"
 puts $report "rerouted_nets [dict size $changed_nets]"
+puts $report "route_attempts $attempt"
 puts $report "drc_violations $violations"
 puts $report "unrouted_nets $unrouted"
 puts $report "cells $cells"

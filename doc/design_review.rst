@@ -152,7 +152,7 @@ Findings
        are synchronous and timed. The 3-cycle delay is part of the minimum
        length.
      - the sign-off crossings check (reset scheme), bench ``resets``
-     - passes in the bench; the crossings check has not run
+     - passes in the bench; the crossings check passes in W2 (2 reset crossings of rst_n)
    * - R2-3
      - The old tap spacing was read through a table entry that could have
        been rewritten, so a changed entry turned a needed transform into a
@@ -216,7 +216,7 @@ Findings
        neighbours (specification, section Power grid).
      - grid stage track-loss report (``scripts/check_floorplan.py
        --tracks``), detailed route of the frozen block
-     - P9: worst column 6.3% M4, 9.5% M6; R3 routes to 3 markers, none on a supply net
+     - P9: worst column 6.3% M4, 9.5% M6; R4 routes to 0 markers (R3: 3, none on a supply net)
    * - GR-2
      - Narrow M9 straps move the drop into M9, which an analysis fed along
        every strap charges nothing.
@@ -226,7 +226,7 @@ Findings
        integration notes list and the sign-off configuration names as power
        sources.
      - flow drop analysis at placement with those sources, sign-off ir
-     - P9: 1.60% VDD, 1.38% VSS; S3 sign-off ir: 2.83% VDD, 2.44% VSS, passes 3%
+     - P9: 1.60% VDD, 1.38% VSS; W2 sign-off ir: 2.83% VDD, 2.44% VSS, passes 3%
    * - GR-3
      - The global router's resource table read 24% on M3 where the stacks
        covered 44%, so congestion was judged on a count that missed most of
@@ -244,7 +244,7 @@ Findings
      - The floorplan derives the core from the cell and macro area, and the
        die of 319.68 x 159.84 um is exactly 2:1 at 53.0%.
      - goal ``die_area_um2`` (51,090 to 51,105 um2), sign-off outline
-     - S3: 51,097.7 um2, goals check passes
+     - W2: 51,097.7 um2, goals check passes
    * - GR-6
      - Found by the reading of the grid design: with four feeds a strap the
        factor banks, which draw about 16 mA through one strap of each net,

@@ -127,3 +127,82 @@ The final checks of S3 pass::
     clock clk slow: insertion 347.7 ps, skew 73.6 ps: pass
     SLVT share 3.2% of cells, limit 32%: pass
     final checks: pass
+
+Run W2
+------
+
+Run W2 is ``make signoff RECORD=1`` from an empty build/ at commit 4ce0a74:
+synthesis, every stage to GDS (placement P10, tree C7, global route G8,
+detailed route R4, finish F3), ``signoff run signoff/dpd_reconf.toml -j 6
+--record`` (33 minutes) and the final checks. It stopped once, in the fix
+stage, on a script error (``getLayerRules`` takes an output argument in
+Tcl); with that corrected (commit 85e7f09) the same command went on in the
+same build from the fix stage, every earlier stage's inputs unchanged.
+The changes since S3, each at the cause that S3's record names:
+
+- the clock trunk's rule at three times the minimum width and no rule on the
+  clk port's own net (``flow/cts.tcl``);
+- first synchronizer stages found two gates deep with buffers and inverters
+  at no depth, so that chain 15 ends on u_ring.core_reset_sync
+  (``flow/stitch.tcl``);
+- global-route repair with 25% slew and capacitance margin and 20 ps of
+  setup and hold margin (``flow/groute.tcl``): 699 slew buffers on 332
+  nets, 384 cells resized, 6,447 hold buffers.
+
+The post-route repair stayed off, and the fix stage passed R4's route on.
+Verdict::
+
+    SIGNOFF FAIL dpd_reconf (not signed off): 23 passed; failed: crossings,
+    routing, drc; open: slack, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+crossings, routing and drc failed only on their pending rows, which had
+nothing left under them, and those rows are removed.
+
+==========  ==================================  ==============================
+check       S3                                  W2
+==========  ==================================  ==============================
+crossings   ring chain ends on a reset          passes (57 crossings, 0
+            synchronizer's first stage          without an entry)
+routing     3 markers (clk, Rect Only, M5)      passes: 0 rule violations,
+                                                0 shorts, 0 of 120,828 nets
+                                                open
+drc         3 width errors (M4.W.3, M5.W.3)     passes: 0 markers outside the
+                                                16 rules that stock blocks
+                                                break (32,820 there), on the
+                                                103 of 512 windows that the
+                                                deck ran on
+slack       setup -66.0 ps (42 endpoints),      setup -57.8 ps (21 of 29,060
+            hold -9.2 ps (40 endpoints)         endpoints), hold -4.5 ps at
+                                                FF (5 endpoints)
+electrical  95 pins over 0.32 ns at SS          1 pin over (0.375 ns at
+                                                _107062_/B)
+ir          2.83% VDD, 2.44% VSS                2.83% VDD, 2.44% VSS
+power       180.64 mW                           180.74 mW
+==========  ==================================  ==============================
+
+The worst setup path is S3's (lane_column to residual_lane): a BUFx2 with
+ten loads on 38 fF and another on 28 fF reach 245 and 191 ps of slew at SS,
+and the launching flop's clock arrives 43 ps after the capturing one's
+(runs/final-paths.rst). G8's repair had met setup with 20 ps of margin on
+the global route it repaired (+20.1 ps), and the full global route that
+follows the repair, which the stage makes since the incremental one stopped
+in G6, read -20.4 ps; the extracted route read -57.8 ps. The hold misses
+are scan shift paths QN to SI with no cell between, whose clock skew grew
+past G8's margin in the same way (+20.0 ps after repair, -2.6 ps after the
+full route, -4.5 ps extracted). The slack and electrical rows of
+``signoff/pending`` hold these figures.
+
+The final checks of W2 pass::
+
+    SCAN SHIFT PASS: 16 chains, 1929 cycles
+    XCHECK PASS: 998 clk and 269 ring_clk cycles without X or Z, 7 reads
+    clock clk slow: insertion 347.9 ps, skew 74.5 ps: pass
+    SLVT share 3.5% of cells, limit 32%: pass
+    core utilization 60.5% (reported, no limit after placement)
+    final checks: pass
+
+The final checks ran the fix and finish stages once more before they
+started, since the fix stage's copy of route.odb kept route.odb's time
+(corrected in the fix stage since); the stages found nothing to change and
+wrote the same figures.

@@ -11,11 +11,14 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed and filled database of run F2 (see runs/). The
-block is not signed off: the whole sign-off run S3 on that database ended
-SIGNOFF FAIL (20 checks passed; rtl, lvs and clocks failed only because their pending rows had nothing left to fail, and those rows are removed; crossings, routing, drc, slack and electrical are open), and its misses stand in `signoff/pending`. Release 1.0 has
-not been made, since neither the frozen database nor the late change's ECO
-database is signed off.
+The picture is the routed and filled database of run F3 (see runs/). The
+block is not signed off: the whole sign-off run W2, `make signoff RECORD=1`
+from an empty build/, ended SIGNOFF FAIL with 23 checks passed; crossings,
+routing and drc failed only because their pending rows had nothing left to
+fail, and those rows are removed; slack and electrical are open, and their
+misses stand in `signoff/pending`. Release 1.0 has not been made, since
+neither the frozen database nor the late change's ECO database is signed
+off.
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -24,27 +27,30 @@ it as a patch in eco/ that the ECO flow applies to a copy. The die is
 
 ## Targets and results
 
-Every figure of run F2 comes from the build of commit 92e108a (synthesis,
-placement P9, clock tree C6, global route G7, detailed route R3, finish F2),
-and S3 is `make signoff RECORD=1` on it.
+Every figure of runs F3 and W2 comes from one build, `make signoff
+RECORD=1` from an empty build/ at commit 4ce0a74 (synthesis, placement P10,
+clock tree C7, global route G8, detailed route R4, finish F3, sign-off W2),
+which stopped once in the fix stage on a script error and went on from that
+stage at commit 85e7f09 (runs/signoff-run.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS -66.0 ps, TNS -1,000 ps (flow's own timing) | F2 |
-| hold at FF | slack 0 | WNS -5.0 ps, TNS -24.8 ps (flow's own timing) | F2 |
-| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | S3 |
-| cells | about 52,000 (estimate) | 102,397 synthesized, 114,373 routed without taps and fill | F2 |
+| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS -57.8 ps on 21 endpoints, TNS -523.8 ps (sign-off slack check and the flow's own timing agree) | W2, F3 |
+| hold at FF | slack 0 | WNS -4.5 ps on 5 scan shift endpoints (sign-off and flow) | W2, F3 |
+| slew at SS | 0.32 ns | 1 pin over, 0.375 ns | W2 |
+| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | W2 |
+| cells | about 52,000 (estimate) | 102,379 synthesized, 120,302 routed without taps and fill | W2, F3 |
 | SRAM macros | 18 | 18 | RTL |
-| outline | 2:1, long side east-west | die 319.68 x 159.84 um, core 315.36 x 155.52 um | P9 |
-| starting utilization | 53% | 53.5% at the floorplan, 59.5% routed | P9, F2 |
-| clock insertion delay, every corner | 350 ps | 347.7 ps at SS, 280.3 ps at TT, 245.5 ps at FF | F2 |
-| clock skew, every corner | 80 ps | 73.6 ps at SS, 61.3 ps at TT, 56.4 ps at FF | F2 |
-| SLVT share | at most 32% | 3.2% of cells | F2 |
-| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.83% VDD, 2.44% VSS (sign-off ir) | P9, S3 |
+| outline | 2:1, long side east-west | die 319.68 x 159.84 um, core 315.36 x 155.52 um | P10 |
+| starting utilization | 53% | 53.5% at the floorplan, 60.5% routed | P10, F3 |
+| clock insertion delay, every corner | 350 ps | 347.9 ps at SS, 280.3 ps at TT, 245.2 ps at FF | F3 |
+| clock skew, every corner | 80 ps | 74.5 ps at SS, 62.0 ps at TT, 57.0 ps at FF | F3 |
+| SLVT share | at most 32% | 3.5% of cells | F3 |
+| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.83% VDD, 2.44% VSS (sign-off ir) | P9, W2 |
 | supply stacks' share of any routing layer, M2 to M7 | about 10% | 9.5% of M6 in the worst column; 12.4% in the worst 10.8 um window | P9 |
-| detailed route | 0 markers | 3 markers (clk at its port) | R3 |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | S3 |
-| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | S3 |
+| detailed route | 0 markers | 0 router markers; sign-off routing and drc pass | R4, W2 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W2 |
+| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W2 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -64,17 +70,21 @@ Closed:
 - The power grid of one-cut stacks on track with staggered rail taps
   (runs/power-grid.rst): the flow's drop with the chip top's feed points is
   1.60% and every layer's loss per column is within 10%.
-- The project's final checks on the routed netlist of run S3: scan shift
+- The project's final checks on the routed netlist of run W2: scan shift
   through all 16 chains, the four-state simulation, and the clock, SLVT and
   utilization figures.
-- The rtl check (every register's next state against the RTL), LVS and the
-  clocks check pass in run S3, as do equiv, gatesim, grid, ir, power,
-  placement, macros, corners, parasitics, sdc, constrained, exceptions,
-  mutants, coverage and goals.
-- Detailed routing converges on that grid: run R3 went from 25,907
-  violations to 3 with the router's normal iterations (runs/routing.rst).
+- In run W2, crossings (chain 15 now ends on the ring node's second reset
+  synchronizer stage), routing (0 violations, 0 shorts, no open net) and drc
+  (no marker outside the rules that stock blocks break, on the windows that
+  the deck ran on) pass, with the rtl check (every register's next state
+  against the RTL), LVS, clocks, equiv, gatesim, grid, ir, power, placement,
+  macros, corners, parasitics, sdc, constrained, exceptions, mutants,
+  coverage and goals.
+- Detailed routing to zero markers on that grid: run R4 went from 26,393
+  violations to 0 with the router's normal iterations in 57 minutes
+  (runs/routing.rst).
 - The clock targets at every corner on the routed and extracted database
-  (run F2), with the tree designed from the floorplan (runs/clock-tree.rst).
+  (run F3), with the tree designed from the floorplan (runs/clock-tree.rst).
 - The rooms for the late change, held by the floorplan check, and the late
   change's specification, model, RTL patch and bench patch (eco/).
 - A full-length reconvergence of 2,048 sample pairs against the model
@@ -83,43 +93,34 @@ Closed:
   for each corner (each corner in a session of its own) and the SDC of each
   mode, and the integration notes give the chip top the views, clock latency
   and skew, feed points, the ring's chain and the reset lengths. The views
-  were last built on an earlier routed database, not on that of F2.
+  were last built on an earlier routed database, not on that of F3.
 
 Open:
 
-- The block is not signed off (run S3, runs/signoff-run.rst). Its open
-  checks, each a row of `signoff/pending` with its figure: crossings (the
-  ring's scan chain ends on a reset synchronizer's first stage), routing
-  (3 markers of clk at its port), drc (3 width errors of the clock trunk's
-  double-width rule, an even multiple of the minimum width), slack and
-  electrical (post-route repair off).
-- The post-route ECO (`flow/fix.tcl`) is scripted but does not reach the
-  database. Run X1's divergence was found to come from extraction, which
-  rewrites the wires of its session; extraction now runs apart
-  (`flow/fix_extract.tcl`). With that, runs X2 and X3 repaired slew, setup
-  (+9.8 ps against a 10 ps margin on estimates) and hold, and their route of
-  the 1,412 changed nets stopped in the router's 2nd iteration on pins
-  without an access point (DRT-1231); run X4, with only the scan tail change
-  of chain 15 and the clock trunk at three times the width, stopped on the
-  same pin (u_solver.lane_slot[0]/SE). The stage then passes R3's route on
-  unchanged, so setup at SS still misses by 66.0 ps (lane_column to
-  residual_lane), hold at FF by 5.0 ps, and the three clk markers, the
-  trunk's width errors and the ring chain's tail stand
-  (runs/routing.rst). The timing repair is off in the stage until the stop
-  is understood; the stage writes its database before the route for probes.
-- The stitch stage looks for first synchronizer stages four gates deep with
-  buffers counted, and the core reset's buffer tree hid the ring node's
-  reset synchronizer from it; the fix stage's test passes buffers at no
-  depth, but the stitch stage itself is unchanged, since changing it would
-  rebuild every stage from the chains on.
-- The whole run was made stage by stage in one build of commit 92e108a, not
-  from an empty build/.
+- The block is not signed off (run W2, runs/signoff-run.rst). Its open
+  checks, each a row of `signoff/pending` with its figure: slack (setup at
+  SS -57.8 ps on 21 endpoints, lane_column to residual_lane; hold at FF
+  -4.5 ps on 5 scan shift endpoints) and electrical (1 pin at 0.375 ns of
+  slew at SS). Global-route repair meets them on the route it repairs, and
+  the full global route after it and extraction lose them again (G8: +20.1
+  ps, then -20.4 ps, then -57.8 ps extracted).
+- The post-route repair (`flow/fix.tcl`) was off in W2. Its earlier routes
+  (runs X2 to X4) stopped on pins without an access point (DRT-1231); the
+  stage now routes again with those pins' nets unrouted, at most three
+  times, and the repair is on. On W2's route it repaired 10 slew violations
+  and reached +10.4 ps setup and +10.0 ps hold on extracted parasitics
+  before its route (scratch run X5, stopped before routing); the route of
+  its 192 nets has not been judged in this record.
+- The whole run W2 stopped once in the fix stage on a script error and went
+  on from there in the same build after the fix, so no single uninterrupted
+  `make signoff` from an empty build/ has been made yet.
 - The late change's ECO (runs/eco.rst): the patch is found, checked by
   simulation, placed and routed globally on the frozen database (763 cells
   added, 1,563 nets), but its detailed route, repair and sign-off have not
   run, so dpd_reconf_eco is not signed off and release 1.0 is not made.
-  The ECO script now routes once and extracts apart, as the fix stage
-  does; that version has not run.
+  The ECO script now routes once, routes again after a DRT-1231 stop with
+  the named pins' nets unrouted, and extracts apart, as the fix stage does;
+  that version has not run.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps
@@ -133,9 +134,9 @@ Open:
   be observed at the ports and are not tested.
 - A two-lane build would need four rows in flight to reach 233 cycles a
   row (schedule model); only one lane is built.
-- CI (`.ci/run`) passed on commit 92e108a in 27 minutes while the whole
-  sign-off run shared the machine, over the 20 minutes aimed at; synthesis
-  alone takes about 12 minutes of it.
+- CI (`.ci/run`) passed at the last landing in 1,585 s (26 minutes), over
+  the 20 minutes aimed at; synthesis takes 6 to 12 minutes of it (385 s in
+  run W2's build, 710 s in an earlier CI run).
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed; the difference between the

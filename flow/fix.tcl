@@ -281,8 +281,13 @@ puts "scan ECO: $reordered chains reordered at their tail"
 # its 2nd iteration both times, on the same pins without an access point (DRT-1231:
 # u_solver.lane_slot[0]/SE and u_solver.u_boundary.x_i_pipe[1][6]/D), with and
 # without a site of padding around the new cells. A route that stops so now runs
-# again with the named pins' nets unrouted too (below), and the repair is on.
-set repair_timing_after_route 1
+# again with the named pins' nets unrouted too (below). In run X6, on W2's route,
+# the repair changed 97 cells and 192 nets; the route stopped on DRT-1231 in its 2nd
+# iteration, routed again, stalled at 101 markers (shorts and spacing on M2 to M4)
+# from the 3rd iteration to the 17th, and stopped on DRT-1231 again in the 18th.
+# The repair is off until that route converges, so that the stage passes the route
+# on and the whole run reaches sign-off.
+set repair_timing_after_route 0
 set fix_setup_margin 10
 set fix_hold_margin 10
 if {$repair_timing_after_route} {

@@ -238,3 +238,37 @@ three markers at the clk port did not appear. Total wire 950,532 um,
 1,319,994 vias; check_antennas found no violation. The fix stage then found
 nothing to change (no chain ending on a first stage, no trunk net with an
 even width, repair off) and passed R4's route on without routing again.
+
+Run X6: post-route repair on R4, with the route run again after DRT-1231
+-----------------------------------------------------------------------
+
+X6 is the fix stage of commit ff460ea (repair on, margins 10% and 10 ps,
+and a route that stops on DRT-1231 run again in the same session with the
+named pins' nets unrouted, at most three times), started by ``make signoff
+RECORD=1`` in W2's build, so on R4's route. Extraction of R4 gave setup
+-57.8 ps at SS and hold -4.5 ps at FF; the repair inserted 11 slew buffers
+on 10 nets, resized 57 cells (51 of them Vt swaps, 49 in place) and
+inserted 79 hold buffers, reaching +10.4 ps setup and +10.0 ps hold on the
+extracted parasitics with the new nets on estimates; 97 cells were new,
+resized or moved and 192 nets lost their wires. Violations after each
+iteration, from build/flow/logs/fix.log::
+
+    attempt 1: 2045 89, then DRT-1231 in the 2nd iteration:
+        Pin u_solver.u_residual.entry\[2\]\[1396\]$_SDFF_PN0_/SI
+    attempt 2 (its net _007270_ unrouted too): 2130 178 134 101 101 ... 101
+        (3rd to 17th iteration) 134, then DRT-1231 in the 18th:
+        Pin u_solver.u_boundary.x_i_pipe\[1\]\[6\]$_SDFF_PN0_/D
+
+Each 0th and 1st iteration took about 13 minutes, the stalled ones under a
+minute each, at a peak of 42.8 GB; the session's memory did not grow from
+one attempt to the next. The 101 markers that no iteration cleared were, by
+the router's table, shorts (19 on M2, 7 on M3, 5 on M4, 1 each on M5 and
+M6), metal spacing (7 on M1, 18 on M2), end-of-line keep-outs (6 on M2, 9
+on M3, 3 on M4, 3 on M6), off-grid rectangles (6 on M3, 3 on M4), 4 minimum
+widths on M3 and 3 cut-spacing markers. The router wrote no marker file
+before it stopped, so where they lie was not read. x_i_pipe[1][6]/D is the
+pin that X2 and X3 stopped on. The count stalled after the 3rd iteration,
+so the run was stopped in its third attempt's 0th iteration, and the
+repair is off again in the stage (commit after ff460ea), which then passes
+the route on unchanged, as in W2. Retrying a route after DRT-1231 thus
+gets past one stop but not to a clean route on this block.

@@ -58,6 +58,8 @@ R4   detailed route of G8          route    .       .        .      .         0 
 F3   R4, no post-route change,     finish   -57.8   -523.8   -4.5   .         0       120,302  16,328 um2
      fill, extraction, 3 corners
 W2   whole sign-off run on F3      signoff  -57.8   -523.8   -4.5   .         0       .        16,328 um2
+X6   repair on R4, route again     fix      -57.8   .        -4.5   .         101     .        .
+     after DRT-1231, stopped
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -79,4 +81,6 @@ the grid and of R3 are Power grid of one-cut stacks and Detailed routing.
 P10 to W2 are the stages of run W2, ``make signoff RECORD=1`` from an empty
 build/ (the whole sign-off run record); G8's slack is after its repair and
 the full route that follows it, R4's DRC is the router's final count, and
-W2's the sign-off command's.
+W2's the sign-off command's. X6's slack is its extraction of R4 before
+repair, and its DRC the count at which its route stalled (the detailed
+routing record).

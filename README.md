@@ -104,13 +104,22 @@ Open:
   slew at SS). Global-route repair meets them on the route it repairs, and
   the full global route after it and extraction lose them again (G8: +20.1
   ps, then -20.4 ps, then -57.8 ps extracted).
-- The post-route repair (`flow/fix.tcl`) was off in W2. Its earlier routes
-  (runs X2 to X4) stopped on pins without an access point (DRT-1231); the
-  stage now routes again with those pins' nets unrouted, at most three
-  times, and the repair is on. On W2's route it repaired 10 slew violations
-  and reached +10.4 ps setup and +10.0 ps hold on extracted parasitics
-  before its route (scratch run X5, stopped before routing); the route of
-  its 192 nets has not been judged in this record.
+- The post-route repair (`flow/fix.tcl`) is off. Its routes stop on pins
+  without an access point (DRT-1231): runs X2 to X4 on R3, and run X6 on
+  R4, where the repair reached +10.4 ps setup and +10.0 ps hold on
+  extracted parasitics (97 cells, 192 nets); the stage's route then ran
+  again with the named pins' nets unrouted, stalled at 101 markers from its
+  3rd iteration to its 17th and stopped on DRT-1231 again in its 18th
+  (runs/routing.rst). The stage passes the route on unchanged while the
+  repair is off.
+- Slack and electrical have had three attempts: post-route repair (X2, X3),
+  global-route repair with margins (W2) and post-route repair with the
+  route run again (X6). Not tried yet: a global route that follows the
+  repair incrementally (it stopped with GRT-0229 in G6) so that the route
+  that is detailed-routed is the one that was repaired; setup margin at the
+  global route sized to the 37 ps that W2 lost from G8 to extraction; and a
+  register stage or useful skew on lane_column to residual_lane, whose
+  launching flops' clock arrives 43 ps after the capturing ones'.
 - The whole run W2 stopped once in the fix stage on a script error and went
   on from there in the same build after the fix, so no single uninterrupted
   `make signoff` from an empty build/ has been made yet.

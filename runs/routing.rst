@@ -269,6 +269,6 @@ widths on M3 and 3 cut-spacing markers. The router wrote no marker file
 before it stopped, so where they lie was not read. x_i_pipe[1][6]/D is the
 pin that X2 and X3 stopped on. The count stalled after the 3rd iteration,
 so the run was stopped in its third attempt's 0th iteration, and the
-repair is off again in the stage (commit after ff460ea), which then passes
+repair is off again in the stage (commit e2ff8dc), which then passes
 the route on unchanged, as in W2. Retrying a route after DRT-1231 thus
 gets past one stop but not to a clean route on this block.

@@ -6,9 +6,10 @@
 #   times the width, and the clk port's net at the pin's own width (the tree stage
 #   now builds the trunk so, and then there is nothing to change);
 # - slew, setup and hold are repaired on extracted parasitics.
-# Unchanged cells are held, new and resized cells are legalized, and only the nets
-# whose pins or rules changed lose their wires and are routed again. Extraction runs
-# in separate sessions (flow/fix_extract.tcl), since it rewrites the wires it reads.
+# Unchanged cells are held and new and resized cells are legalized. Then every
+# signal net loses its wires, keeps its guides, and the block is routed again whole.
+# Extraction runs in separate sessions (flow/fix_extract.tcl), since it rewrites the
+# wires it reads.
 source flow/open.tcl
 
 set block_report build/flow/reports/fix.rpt
@@ -285,11 +286,13 @@ puts "scan ECO: $reordered chains reordered at their tail"
 # the repair changed 97 cells and 192 nets; the route stopped on DRT-1231 in its 2nd
 # iteration, routed again, stalled at 101 markers (shorts and spacing on M2 to M4)
 # from the 3rd iteration to the 17th, and stopped on DRT-1231 again in the 18th.
-# The repair is off until that route converges, so that the stage passes the route
-# on and the whole run reaches sign-off.
-set repair_timing_after_route 0
-set fix_setup_margin 10
-set fix_hold_margin 10
+# The repair is therefore followed by a detailed route of the whole block from its
+# guides (below), as the closing notes of the sign-off tool describe for this stop.
+# Margins of 15 ps leave room for the difference between the repaired estimate and
+# the block routed again.
+set repair_timing_after_route 1
+set fix_setup_margin 15
+set fix_hold_margin 15
 if {$repair_timing_after_route} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
@@ -419,8 +422,24 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "post-route repair: $changed_cells cells new, resized or moved, $flavor_swaps flavor swaps in place; [dict size $changed_nets] nets to route again"
+puts "post-route repair: $changed_cells cells new, resized or moved, $flavor_swaps flavor swaps in place; [dict size $changed_nets] nets changed"
 global_route -end_incremental
+# An incremental detailed route of the changed nets among the routed ones stalled at
+# 101 markers and stopped on DRT-1231 (run X6). Every signal net loses its wires and
+# keeps its guides, and the block is routed again whole, as in the route stage.
+set reroute_all 1
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set changed_nets [$net getName] $net
+    }
+  }
+  puts "post-route repair: every signal net is routed again ([dict size $changed_nets] nets)"
+}
 # the changed database before its route, for probes of the router
 write_db build/flow/fix_pre_route.odb
 
@@ -433,7 +452,7 @@ write_db build/flow/fix_pre_route.odb
 set route_stopped ""
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc build/flow/reports/fix_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc build/flow/reports/fix_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break

@@ -478,17 +478,24 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 puts "fix: detailed route attempts $attempt"
-if {$route_stopped ne ""} {
-  set message $route_stopped
-  set report [open $block_report w]
-  puts $report "post-route ECO route stopped: $message"
+# The routed database goes on unchanged, with the chains as stitched, and the report
+# says why and gives the figures of the rejected repair where it has them.
+proc pass_route_on {reason lines} {
+  set report [open $::block_report w]
+  puts $report "post-route ECO rejected: $reason"
   puts $report "the routed database goes on unchanged"
+  foreach line $lines {
+    puts $report $line
+  }
   close $report
-  puts [exec cat $block_report]
+  puts [exec cat $::block_report]
   file copy -force build/flow/route.odb build/flow/fix.odb
   file mtime build/flow/fix.odb [clock seconds]
   file copy -force build/flow/reports/scan_chains.txt build/flow/reports/scan_chains_fix.txt
   exit 0
+}
+if {$route_stopped ne ""} {
+  pass_route_on "route stopped: $route_stopped" {}
 }
 
 set violations 0
@@ -509,10 +516,15 @@ foreach net [$block getNets] {
 }
 set cells [llength [$block getInsts]]
 
-# A route that came out worse than it went in is kept aside and stops the flow.
-if {$violations > $route_violations + 20 || $unrouted > 0} {
+# The repair is kept only where it is no worse than the route on each measure: DRC
+# violations, unrouted nets, and (below) the worst of setup at SS and hold at FF on
+# extracted parasitics. Otherwise it is kept aside as fix_rejected.odb and the route
+# goes on, so that a whole run still reaches sign-off.
+set route_lines [list "drc_violations $violations" "unrouted_nets $unrouted" "route_attempts $attempt" \
+  "changed_cells $changed_cells" "rerouted_nets [dict size $changed_nets]"]
+if {$violations > $route_violations || $unrouted > 0} {
   write_db build/flow/fix_rejected.odb
-  utl::error FLW 80 "post-route repair left $violations DRC violations (the route had $route_violations) and $unrouted unrouted nets"
+  pass_route_on "the route after repair has $violations DRC violations (the route had $route_violations) and $unrouted unrouted nets" $route_lines
 }
 save_stage fix
 
@@ -520,6 +532,27 @@ save_stage fix
 exec env FIX_DB=build/flow/fix.odb FIX_SPEF=$spef_after FIX_SUMMARY=build/flow/reports/fix_after.txt FIX_PATHS=build/flow/reports/fix \
   openroad -exit -no_init flow/fix_extract.tcl > build/flow/logs/fix_extract_after.log 2>@1
 set after [read_summary build/flow/reports/fix_after.txt]
+proc worst_slack {lines} {
+  set worst ""
+  foreach line $lines {
+    if {[regexp {^(slow setup|fast hold)_wns_ps (\S+)$} $line -> kind value]} {
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 85 "a timing summary of the fix stage gives no setup or hold slack"
+  }
+  return $worst
+}
+set worst_before [worst_slack $before]
+set worst_after [worst_slack $after]
+if {$worst_after < $worst_before} {
+  file rename -force build/flow/fix.odb build/flow/fix_rejected.odb
+  pass_route_on "worst slack $worst_after ps after repair, $worst_before ps before" \
+    [concat [list before] $before [list after] $after $route_lines]
+}
 
 set report [open $block_report w]
 puts $report "post-route ECO, extracted parasitics (timing repair [expr {$repair_timing_after_route ? "on" : "off"}])"

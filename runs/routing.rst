@@ -272,3 +272,59 @@ so the run was stopped in its third attempt's 0th iteration, and the
 repair is off again in the stage (commit e2ff8dc), which then passes
 the route on unchanged, as in W2. Retrying a route after DRT-1231 thus
 gets past one stop but not to a clean route on this block.
+
+Run X8: post-route repair, then the whole block routed again from its guides
+----------------------------------------------------------------------------
+
+X6 showed that an incremental detailed route of the repaired nets among the
+routed ones does not converge on this block. The sign-off tool's closing
+notes describe the same stop (DRT-1231 after an ECO) and its remedy: take
+the wires off and route again from the guides. The fix stage (commits
+76f5975 and c67f547) therefore repairs at 15 ps of setup and hold margin,
+legalizes the new and resized cells with a site of padding, lets the global
+router follow the changes incrementally, and then removes the wires of
+every signal net, keeping the guides, and runs the detailed route of the
+whole block with the router's normal iterations. A repair that comes out
+worse than the route on markers, unrouted nets or worst slack is kept aside
+and the route goes on (c67f547), so that a whole run still reaches
+sign-off. Run X7, the same stage on W2's route in a scratch copy, was ended
+by a machine shutdown during its pin access, and its log was lost with the
+cache; X8 is the fix stage of the whole run W3, on R5's route (which is
+R4's: every stage before it gave the same figures as in W2).
+
+From build/flow/logs/fix.log and build/flow/reports/fix.rpt of W3:
+
+- extraction of R5 before repair: setup -57.8 ps at SS (TNS -523.8 ps),
+  hold -4.5 ps at FF;
+- repair_design: 11 buffers on 10 slew nets; setup repair on 44 endpoints:
+  73 cells resized (8 up, 65 threshold swaps) and 1 load-splitting buffer;
+  hold repair on 253 endpoints: 285 hold buffers;
+- legalization: 305 cells new, resized or moved, 60 threshold swaps in
+  place, 604 nets changed; then all 121,125 signal nets routed again.
+
+Violations after each iteration of the detailed route (one attempt, no
+DRT-1231)::
+
+    26827 3023 1587 37 10 10 6 3 3 0
+
+The route took 72 minutes at 8 threads (0th and 1st iterations 28 and 27
+minutes), with a peak of 41.6 GB; total wire 947,401 um at the end against
+R4's 950,532 um. The stage took 5,392 s in all. Extraction
+of the result, in a session of its own:
+
+==========================  ============  ==========
+figure                      R5 (before)   X8 (after)
+==========================  ============  ==========
+setup WNS at SS             -57.8 ps      +5.9 ps
+setup TNS at SS             -523.8 ps     0
+hold WNS at FF              -4.5 ps       +10.4 ps
+hold WNS at SS              +48.1 ps      +50.3 ps
+router markers              0             0
+unrouted nets               0             0
+cells                       .             127,969
+==========================  ============  ==========
+
+The route stage's report gives no cell count, hence the dot. Of the 15 ps
+of margin, 9.1 ps of setup and 4.6 ps of hold went to the
+difference between the repair's estimate of the new nets and the block
+routed again and extracted.

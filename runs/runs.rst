@@ -60,6 +60,16 @@ F3   R4, no post-route change,     finish   -57.8   -523.8   -4.5   .         0 
 W2   whole sign-off run on F3      signoff  -57.8   -523.8   -4.5   .         0       .        16,328 um2
 X6   repair on R4, route again     fix      -57.8   .        -4.5   .         101     .        .
      after DRT-1231, stopped
+P11  W3's placement, as P10        place    -0.2    -0.2     .      .         .       112,868  14,862 um2
+C8   W3's tree, as C7              cts      -15.1   -26.1    +9.3   .         .       120,468  .
+G9   W3's global route, as G8      groute   -20.4   -44.6    -2.6   0         .       127,672  .
+R5   detailed route of G9          route    .       .        .      .         0       .        .
+X7   X8's stage on R4, ended by    fix      -57.8   .        -4.5   .         .       .        .
+     a machine shutdown
+X8   repair at 15 ps margins, the  fix      +5.9    0        +10.4  .         0       127,969  .
+     whole block routed again
+F4   X8, fill, extraction,         finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
+     3 corners
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -83,4 +93,12 @@ build/ (the whole sign-off run record); G8's slack is after its repair and
 the full route that follows it, R4's DRC is the router's final count, and
 W2's the sign-off command's. X6's slack is its extraction of R4 before
 repair, and its DRC the count at which its route stalled (the detailed
-routing record).
+routing record). P11 to W3 are the stages of run W3, ``make
+signoff RECORD=1`` from an empty build/, without a stop, started at commit
+76f5975; the fix stage's script took c67f547's content before that stage
+began, and no earlier stage reads it;
+P11 to R5 gave the same figures as P10 to R4. X7's slack is its extraction of
+R4 before repair; it was ended during its detailed route by a machine
+shutdown, which also removed its log. X8's slack is its extraction after the
+repair and the route of the whole block, and its DRC the router's final
+count (the detailed routing record).

@@ -292,7 +292,9 @@ by a machine shutdown during its pin access, and its log was lost with the
 cache; X8 is the fix stage of the whole run W3, on R5's route (which is
 R4's: every stage before it gave the same figures as in W2).
 
-From build/flow/logs/fix.log and build/flow/reports/fix.rpt of W3:
+From build/flow/logs/fix.log and build/flow/reports/fix.rpt of W3, read
+before a second start of the stage removed the report and wrote over the
+log (the whole sign-off run record):
 
 - extraction of R5 before repair: setup -57.8 ps at SS (TNS -523.8 ps),
   hold -4.5 ps at FF;

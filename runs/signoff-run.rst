@@ -206,3 +206,76 @@ The final checks ran the fix and finish stages once more before they
 started, since the fix stage's copy of route.odb kept route.odb's time
 (corrected in the fix stage since); the stages found nothing to change and
 wrote the same figures.
+
+Runs W3 and W4
+--------------
+
+Run W3 is ``make signoff RECORD=1`` from an empty build/, started at commit
+76f5975 and run without a stop: synthesis, every stage to GDS (placement
+P11, tree C8, global route G9, detailed route R5, post-route repair X8,
+finish F4) and ``signoff run signoff/dpd_reconf.toml -j 6 --record``. The
+fix stage's script took the content of commit c67f547 (a repair worse than
+the route is kept aside) before that stage began; no earlier stage reads
+it. P11 to R5 gave W2's figures. The change since W2 is the fix stage: the
+post-route repair runs at 15 ps of setup and hold margin and the whole
+block is then routed again from its guides (the detailed routing record,
+run X8). Stage times: synthesis 510 s, floorplan to placement 328 s, tree
+477 s, global route 5,161 s, detailed route 5,173 s, fix 5,392 s, finish
+257 s.
+
+W3's verdict::
+
+    SIGNOFF FAIL dpd_reconf (not signed off): 26 passed; failed: slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+slack and electrical failed only on their pending rows ("nothing fails
+under the pending row ...: remove the row"): setup and hold and the slew
+limit were met. The final checks then began, and their make recomputed the
+fix stage's input hash with c67f547's script, where the run's start had
+hashed 76f5975's, and started the fix stage again. It was stopped after six
+minutes; it had removed build/flow/reports/fix.rpt and written over
+build/flow/logs/fix.log, whose figures (the detailed routing record) had
+been read before. W3's final checks did not run. fix.odb, final.odb,
+final.gds and final.png, which were made from the inputs that the hash
+now names, had their times renewed so that make takes them as current.
+A dry run (``make -n signoff``) then started the sign-off command, since
+the recipe calls $(MAKE); it was stopped before its verdict.
+
+Run W4 is ``make signoff RECORD=1`` in W3's build, with the two pending
+rows removed; make found every stage current and ran only the sign-off
+command and the final checks. runs/signoff.csv is W4's record.
+
+W4's verdict::
+
+    SIGNOFF PASS dpd_reconf: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+==========  ==================================  ==============================
+check       W2                                  W4
+==========  ==================================  ==============================
+slack       setup -57.8 ps (21 endpoints),      passes: setup +5.9 ps
+            hold -4.5 ps at FF (5 endpoints)    (setup_slack_ns 0.0059), hold
+                                                +1.5 ps (hold_slack_ns
+                                                0.001484)
+electrical  1 pin over (0.375 ns at             passes: 13 of 13 items
+            _107062_/B)
+routing     passes                              passes
+drc         passes                              passes
+ir          2.83% VDD, 2.44% VSS                2.83% VDD, 2.44% VSS
+power       180.74 mW                           180.75 mW
+==========  ==================================  ==============================
+
+The final checks of W4 pass::
+
+    SCAN SHIFT PASS: 16 chains, 1929 cycles
+    XCHECK PASS: 998 clk and 269 ring_clk cycles without X or Z, 7 reads
+    clock clk slow: insertion 346.4 ps, skew 72.1 ps: pass
+    SLVT share 3.6% of cells, limit 32%: pass
+    core utilization 60.5% (reported, no limit after placement)
+    final checks: pass
+
+What this leaves open: no single ``make signoff`` from an empty build/ has
+yet ended in SIGNOFF PASS, and sign-off's hold figure of +1.5 ps was not
+traced to its path (the flow's own extraction gives +10.4 ps at FF and
++50.3 ps at SS).

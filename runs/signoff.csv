@@ -1,15 +1,15 @@
 name,figure,value
 dpd_reconf,bench_row_cycles,465
-dpd_reconf,cell_area_um2,16328
+dpd_reconf,cell_area_um2,16349.9
 dpd_reconf,core_area_um2,49044.8
 dpd_reconf,die_area_um2,51097.7
 dpd_reconf,excepted_endpoints,27840
 dpd_reconf,exceptions,10
-dpd_reconf,hold_slack_ns,-0.004528
+dpd_reconf,hold_slack_ns,0.001484
 dpd_reconf,max_delays_ns,4.111
 dpd_reconf,period_ns,1.111
-dpd_reconf,power_mw,180.742
-dpd_reconf,setup_slack_ns,-0.057834
+dpd_reconf,power_mw,180.754
+dpd_reconf,setup_slack_ns,0.0059
 dpd_reconf,synth_cells,102379
 dpd_reconf,timed_endpoints,58268
-dpd_reconf,wire_length_um,947595
+dpd_reconf,wire_length_um,947401

@@ -11,14 +11,15 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed and filled database of run F3 (see runs/). The
-block is not signed off: the whole sign-off run W2, `make signoff RECORD=1`
-from an empty build/, ended SIGNOFF FAIL with 23 checks passed; crossings,
-routing and drc failed only because their pending rows had nothing left to
-fail, and those rows are removed; slack and electrical are open, and their
-misses stand in `signoff/pending`. Release 1.0 has not been made, since
-neither the frozen database nor the late change's ECO database is signed
-off.
+The picture is the routed and filled database of run F4 (see runs/). The
+block signs off: run W4, `make signoff RECORD=1` in the build of the whole
+run W3, ended SIGNOFF PASS (28 checks passed) and the project's final
+checks passed. W3, `make signoff RECORD=1` from an empty build/ without a
+stop, built every stage to GDS and ended SIGNOFF FAIL only because the
+pending rows of slack and electrical had nothing left under them; those
+rows were removed, and W4 ran only the sign-off command and the final
+checks on W3's databases (runs/signoff-run.rst). Release 1.0 has not been
+made, since the late change's ECO database is not routed and signed off.
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -27,30 +28,30 @@ it as a patch in eco/ that the ECO flow applies to a copy. The die is
 
 ## Targets and results
 
-Every figure of runs F3 and W2 comes from one build, `make signoff
-RECORD=1` from an empty build/ at commit 4ce0a74 (synthesis, placement P10,
-clock tree C7, global route G8, detailed route R4, finish F3, sign-off W2),
-which stopped once in the fix stage on a script error and went on from that
-stage at commit 85e7f09 (runs/signoff-run.rst).
+Every figure of runs F4, W3 and W4 comes from one build, `make signoff
+RECORD=1` from an empty build/ started at commit 76f5975, whose fix stage
+ran c67f547's script (synthesis, placement P11, clock tree C8, global route
+G9, detailed route R5, post-route repair X8, finish F4, sign-off W3), and
+the sign-off command and final checks run again in that build (W4).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS -57.8 ps on 21 endpoints, TNS -523.8 ps (sign-off slack check and the flow's own timing agree) | W2, F3 |
-| hold at FF | slack 0 | WNS -4.5 ps on 5 scan shift endpoints (sign-off and flow) | W2, F3 |
-| slew at SS | 0.32 ns | 1 pin over, 0.375 ns | W2 |
-| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | W2 |
-| cells | about 52,000 (estimate) | 102,379 synthesized, 120,302 routed without taps and fill | W2, F3 |
+| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS +5.9 ps (sign-off slack check passes, setup_slack_ns 0.0059; the flow's extraction gives the same) | W4, F4 |
+| hold at FF and SS | slack 0 | +10.4 ps at FF in the flow; sign-off's hold figure +1.5 ps (hold_slack_ns 0.001484; its path was not read), slack check passes | W4, F4 |
+| slew at SS | 0.32 ns | no pin over (electrical check passes) | W4 |
+| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | W4 |
+| cells | about 52,000 (estimate) | 102,379 synthesized, 120,599 routed without taps and fill | W4, F4 |
 | SRAM macros | 18 | 18 | RTL |
 | outline | 2:1, long side east-west | die 319.68 x 159.84 um, core 315.36 x 155.52 um | P10 |
-| starting utilization | 53% | 53.5% at the floorplan, 60.5% routed | P10, F3 |
-| clock insertion delay, every corner | 350 ps | 347.9 ps at SS, 280.3 ps at TT, 245.2 ps at FF | F3 |
-| clock skew, every corner | 80 ps | 74.5 ps at SS, 62.0 ps at TT, 57.0 ps at FF | F3 |
-| SLVT share | at most 32% | 3.5% of cells | F3 |
-| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.83% VDD, 2.44% VSS (sign-off ir) | P9, W2 |
+| starting utilization | 53% | 53.5% at the floorplan, 60.5% routed | P11, F4 |
+| clock insertion delay, every corner | 350 ps | 346.4 ps at SS, 278.9 ps at TT, 243.9 ps at FF | F4 |
+| clock skew, every corner | 80 ps | 72.1 ps at SS, 59.9 ps at TT, 55.0 ps at FF | F4 |
+| SLVT share | at most 32% | 3.6% of cells | F4 |
+| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.83% VDD, 2.44% VSS (sign-off ir) | P9, W4 |
 | supply stacks' share of any routing layer, M2 to M7 | about 10% | 9.5% of M6 in the worst column; 12.4% in the worst 10.8 um window | P9 |
-| detailed route | 0 markers | 0 router markers; sign-off routing and drc pass | R4, W2 |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W2 |
-| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W2 |
+| detailed route | 0 markers | 0 router markers after the repair's route of the whole block; sign-off routing and drc pass | X8, W4 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W4 |
+| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W4 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -70,16 +71,15 @@ Closed:
 - The power grid of one-cut stacks on track with staggered rail taps
   (runs/power-grid.rst): the flow's drop with the chip top's feed points is
   1.60% and every layer's loss per column is within 10%.
-- The project's final checks on the routed netlist of run W2: scan shift
-  through all 16 chains, the four-state simulation, and the clock, SLVT and
-  utilization figures.
-- In run W2, crossings (chain 15 now ends on the ring node's second reset
-  synchronizer stage), routing (0 violations, 0 shorts, no open net) and drc
-  (no marker outside the rules that stock blocks break, on the windows that
-  the deck ran on) pass, with the rtl check (every register's next state
-  against the RTL), LVS, clocks, equiv, gatesim, grid, ir, power, placement,
-  macros, corners, parasitics, sdc, constrained, exceptions, mutants,
-  coverage and goals.
+- The block signs off: SIGNOFF PASS for dpd_reconf in run W4 (28 checks
+  passed, among them slack, electrical, routing, drc, lvs, rtl, equiv,
+  gatesim, clocks, ir, power and goals), and the project's final checks on
+  its routed netlist: scan shift through all 16 chains, the four-state
+  simulation, and the clock, SLVT and utilization figures.
+- Setup, hold and slew, by the post-route repair on extracted parasitics
+  followed by a detailed route of the whole block from its guides (run X8,
+  runs/routing.rst): setup from -57.8 to +5.9 ps at SS, hold from -4.5 to
+  +10.4 ps at FF, 0 router markers.
 - Detailed routing to zero markers on that grid: run R4 went from 26,393
   violations to 0 with the router's normal iterations in 57 minutes
   (runs/routing.rst).
@@ -93,36 +93,22 @@ Closed:
   for each corner (each corner in a session of its own) and the SDC of each
   mode, and the integration notes give the chip top the views, clock latency
   and skew, feed points, the ring's chain and the reset lengths. The views
-  were last built on an earlier routed database, not on that of F3.
+  were last built on an earlier routed database, not on that of F4.
 
 Open:
 
-- The block is not signed off (run W2, runs/signoff-run.rst). Its open
-  checks, each a row of `signoff/pending` with its figure: slack (setup at
-  SS -57.8 ps on 21 endpoints, lane_column to residual_lane; hold at FF
-  -4.5 ps on 5 scan shift endpoints) and electrical (1 pin at 0.375 ns of
-  slew at SS). Global-route repair meets them on the route it repairs, and
-  the full global route after it and extraction lose them again (G8: +20.1
-  ps, then -20.4 ps, then -57.8 ps extracted).
-- The post-route repair (`flow/fix.tcl`) is off. Its routes stop on pins
-  without an access point (DRT-1231): runs X2 to X4 on R3, and run X6 on
-  R4, where the repair reached +10.4 ps setup and +10.0 ps hold on
-  extracted parasitics (97 cells, 192 nets); the stage's route then ran
-  again with the named pins' nets unrouted, stalled at 101 markers from its
-  3rd iteration to its 17th and stopped on DRT-1231 again in its 18th
-  (runs/routing.rst). The stage passes the route on unchanged while the
-  repair is off.
-- Slack and electrical have had three attempts: post-route repair (X2, X3),
-  global-route repair with margins (W2) and post-route repair with the
-  route run again (X6). Not tried yet: a global route that follows the
-  repair incrementally (it stopped with GRT-0229 in G6) so that the route
-  that is detailed-routed is the one that was repaired; setup margin at the
-  global route sized to the 37 ps that W2 lost from G8 to extraction; and a
-  register stage or useful skew on lane_column to residual_lane, whose
-  launching flops' clock arrives 43 ps after the capturing ones'.
-- The whole run W2 stopped once in the fix stage on a script error and went
-  on from there in the same build after the fix, so no single uninterrupted
-  `make signoff` from an empty build/ has been made yet.
+- No single `make signoff` from an empty build/ has ended in SIGNOFF PASS
+  yet: W3 ended SIGNOFF FAIL only on the stale pending rows of slack and
+  electrical, and its final checks did not run, since its make started the
+  fix stage again after that stage's script had changed during the run
+  (runs/signoff-run.rst); W4 passed in W3's build with those rows removed.
+  The release run of the late change's issue is the next such run.
+- Sign-off's hold figure is +1.5 ps, thin against the closing notes' 4 to
+  6 ps difference between a block and the flat top; the path behind it was
+  not read. The flow's own hold at FF is +10.4 ps.
+- The fix stage's detailed route of the whole block takes 72 minutes and
+  41.6 GB at 8 threads (run X8), so the whole run takes about five and a
+  half hours on this machine.
 - The late change's ECO (runs/eco.rst): the patch is found, checked by
   simulation, placed and routed globally on the frozen database (763 cells
   added, 1,563 nets), but its detailed route, repair and sign-off have not
@@ -143,9 +129,9 @@ Open:
   be observed at the ports and are not tested.
 - A two-lane build would need four rows in flight to reach 233 cycles a
   row (schedule model); only one lane is built.
-- CI (`.ci/run`) passed at the last landing in 1,585 s (26 minutes), over
-  the 20 minutes aimed at; synthesis takes 6 to 12 minutes of it (385 s in
-  run W2's build, 710 s in an earlier CI run).
+- CI (`.ci/run`) passed on clean clones in 1,077 s and 1,346 s (18 and 22
+  minutes), each while a flow run shared the machine; the second is over
+  the 20 minutes aimed at, and synthesis takes 6 to 9 minutes of it.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed; the difference between the

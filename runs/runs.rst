@@ -70,6 +70,9 @@ X8   repair at 15 ps margins, the  fix      +5.9    0        +10.4  .         0 
      whole block routed again
 F4   X8, fill, extraction,         finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
      3 corners
+W3   whole sign-off run on F4      signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+     (fails on stale pending rows)
+W4   sign-off again in W3's build  signoff  +5.9    0        +1.5   .         0       .        16,350 um2
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -101,4 +104,5 @@ P11 to R5 gave the same figures as P10 to R4. X7's slack is its extraction of
 R4 before repair; it was ended during its detailed route by a machine
 shutdown, which also removed its log. X8's slack is its extraction after the
 repair and the route of the whole block, and its DRC the router's final
-count (the detailed routing record).
+count (the detailed routing record). W3 and W4 give the sign-off command's
+slack; their hold is its hold figure (the whole sign-off run record).

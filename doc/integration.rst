@@ -31,6 +31,24 @@ ring_clk   250 MHz      asynchronous to clk, shared by the eight engines of the
 In scan shift both clocks run at 100 MHz. The chip top drives scan_en and
 test_mode high together in shift and low in functional operation.
 
+Clock arrivals to allow for, from the clock port to every register and SRAM
+clock pin of the routed block, with propagated clocks and extracted wires and
+without derates (run F4, the finish stage's clock report)::
+
+    clock     corner  sinks    min_ps    max_ps  skew_ps
+    clk       SS      13586     274.3     346.4     72.1
+    clk       TT      13586     219.0     278.9     59.9
+    clk       FF      13586     188.9     243.9     55.0
+    ring_clk  SS        114     142.3     157.7     15.4
+    ring_clk  TT        114     107.1     119.1     12.0
+    ring_clk  FF        114      89.2      99.3     10.0
+
+The timing models carry the same insertion as min_clock_tree_path and
+max_clock_tree_path arcs of each clock port. The chip top's own tree should
+balance the capture tap's and the actuator's registers against the block's
+port registers, not against the block's extremes, since the port budgets
+below are counted from the port registers' mean arrival.
+
 Port timing
 -----------
 

@@ -62,3 +62,54 @@ with a site of padding, routes once, and extracts the written ECO database
 only in ``flow/fix_extract.tcl``. This version has not run. The frozen fix
 stage's route of repaired nets stopped on DRT-1231 (runs X2 and X3), and the
 ECO's route of its repair nets may meet the same stop.
+
+Run E2: the current script on W3's finished database
+----------------------------------------------------
+
+Run E2 is ``make eco`` at commit f696103 (8 threads) in the build of run
+W3, whose finished database (F4) signs off (run W4), while the whole run W5
+went on beside it with priority. It used the keep synthesis of the patched
+copy and ran ``flow/eco.tcl`` up to its detailed route. From its log
+(build/eco/logs/eco.log)::
+
+    room blockages released: 104
+    registers added 28
+    registers with a new D 16
+    cells added 763
+    cells removed 253
+    check, seed 2: 13706 registers and every output equal but scan_out*
+    check, seed 3: 13706 registers and every output equal but scan_out*
+    room capture: 290 new cells
+    room ring: 473 new cells
+    eco: 1669 nets to route again
+
+The 763 cells were legalized into the rooms (largest move 10.5 um, HPWL up
+1%). The repair on the frozen route's parasitics and estimates for the new
+nets inserted 3 slew buffers, found 83 setup endpoints from -68.2 ps (worst
+u_regressor.term_q_part[0][15], behind the new sample path) and ended at
++10.4 ps on those estimates with 95 cells resized and 1 buffer; it found no
+hold miss; the second legalization moved 822 cells by at most 3.7 um.
+
+The detailed route started at 11:28 and was stopped at 11:32 in its 0th
+iteration (20% done, 0 violations so far), by a memory watch that ends the
+ECO when the machine's free memory falls under 6 GB: it fell to 5.6 GB of
+47 GB. The router loaded the guides of all nets (906,117 guides, track
+assignment over 527,882 vertical and 373,055 horizontal wires), so the
+ECO's detailed route needs about the memory of a whole route and cannot
+share the machine with another run's detailed route. Its result on the
+nets' count, the route itself, the ECO's repair on extracted parasitics,
+fill, GDS and its sign-off have not run.
+
+==================  ============  ==============  =================
+figure              E1            E2              goal
+==================  ============  ==============  =================
+cells added         763           763 + 4 repair  28 to 800
+cells moved         0             not reported    at most 800
+nets rerouted       1,563         1,669           at most 1,800
+                    (global)      (to route)
+==================  ============  ==============  =================
+
+E2's instance report, which counts the cells added, resized and moved, is
+written after the route and was not written. Both legalizations hold every
+routed cell whose master is unchanged, so the script does not move frozen
+cells; resized cells may move.

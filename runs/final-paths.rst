@@ -102,3 +102,60 @@ Clock report (rising arrival at register and SRAM clock pins)::
     ring_clk  fast      114      89.2      99.3    10.0           -  pass
     ring_clk  slow      114     142.3     157.7    15.4           -  pass
     ring_clk  typical    114     107.1     119.1    12.0           -  pass
+
+Sign-off's worst hold path (run W4)
+-----------------------------------
+
+Excerpt of build/signoff/dpd_reconf/timing/func/FF/hold.rpt, the sign-off
+command's own report of run W4 (func mode, FF corner, its own FF
+extraction). This is the +1.5 ps behind hold_slack_ns 0.001484 in
+runs/signoff.csv: a register of the coefficient write port into the data
+pin of a coefficient bank, not the scan path that the flow reports::
+
+    Startpoint: coef_wr_data[17]$_SDFF_PP0_
+    Endpoint: u_coefficient.u_bank_0.u_ram (fakeram7_256x34)
+    Path Type: min
+                          0.1884 ^ coef_wr_data[17]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+      0.0392    0.2277 ^ coef_wr_data[17]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+      0.0152    0.2429 ^ hold10020/Y (BUFx2_ASAP7_75t_R)
+      0.0284    0.2712 v _102050_/Y (INVx1_ASAP7_75t_R)
+      0.0041    0.2754 v u_coefficient.u_bank_0.u_ram/wd_in[17] (fakeram7_256x34)
+                0.2754   data arrival time
+      0.0338    0.2300 ^ clkbuf_sram_u_coefficient_u_bank_0_u_ram/Y (BUFx24_ASAP7_75t_SL)
+      0.0025    0.2325 ^ u_coefficient.u_bank_0.u_ram/clk (fakeram7_256x34)
+      0.0100    0.2425   clock uncertainty
+     -0.0187    0.2239   clock reconvergence pessimism
+      0.0500    0.2739   library hold time
+                0.2739   data required time
+                0.0015   slack (MET)
+
+Reading of the path: the bank's clock pin arrives 44.1 ps after the
+launching register's (the SRAM's own clock buffer adds 33.8 ps after the
+last shared buffer), and the bank's hold time is its Liberty figure of
+50 ps. The data leg is 87.0 ps with one hold buffer.
+
+Cause of the difference between the flow and sign-off on this path: the
+constraints (constraints/common.tcl) lengthen the SRAM checks only, since
+an early derate on a check would ease hold, but the flow's scripts of the
+clock tree, global route, repair, extraction, finish and ECO stages add
+`set_timing_derate -cell_check -early 0.72` on the SRAMs. In the flow the
+bank's hold time is therefore 36 ps instead of 50 ps, and the fix stage,
+which repairs hold to a 15 ps margin in its own view, leaves the SRAM data
+pins about 14 ps thinner in sign-off's view. The scan path of the flow's
+report (+10.4 ps) has no SRAM check and is the same in both.
+
+Run H1 measured it: scripts/sram_hold.tcl loads W3's final database and
+the flow's extraction (final.spef) at the fast corner with the flow's
+derates and reports this path twice. With the check's early derate the
+library hold time is 36.0 ps and the slack +15.48 ps; with the derate at
+1.0 the hold time is 50.0 ps and the slack +1.48 ps, sign-off's figure.
+With the derate at 1.0 the five worst SRAM pins are wd_in[17] (+1.48 ps)
+and wd_in[12] (+2.46 ps) of coefficient bank 0, addr_in[7] of transform
+bank 0 (+2.53 ps), wdata_in[18] of factor bank 0 (+3.29 ps) and wd_in[2]
+of coefficient bank 1 (+3.58 ps). So the flow's extraction agrees with
+sign-off on hold once the derates are the same. The comment
+beside those lines, that the scale "only adds hold margin at SS", is wrong
+for the check derate. The fix (remove the check's early derate from the
+flow scripts, so that the flow times the SRAM checks as sign-off does) changes
+the inputs of every stage from the clock tree on and has not been run; it is
+listed as open in the README.

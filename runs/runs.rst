@@ -73,6 +73,10 @@ F4   X8, fill, extraction,         finish   +5.9    0        +10.4  .         0 
 W3   whole sign-off run on F4      signoff  +5.9    0        +1.5   .         0       .        16,350 um2
      (fails on stale pending rows)
 W4   sign-off again in W3's build  signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+H1   F4's SRAM hold checks with    final    .       .        +1.5   .         .       .        .
+     sign-off's derates
+E2   late change on F4, stopped    eco      +10.4   0        .      .         .       .        .
+     in its detailed route
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -106,3 +110,10 @@ shutdown, which also removed its log. X8's slack is its extraction after the
 repair and the route of the whole block, and its DRC the router's final
 count (the detailed routing record). W3 and W4 give the sign-off command's
 slack; their hold is its hold figure (the whole sign-off run record).
+H1 times F4's final database with the flow's extraction at the fast corner
+and the SRAM checks without the flow's early derate (scripts/sram_hold.tcl):
+its +1.5 ps is sign-off's worst hold path, which the flow's stage scripts
+see at +15.5 ps (Worst paths and clock report of run F4).
+E2's slack is the ECO's repair on the frozen route's parasitics and
+estimates for the new nets, before its detailed route, which a memory watch
+stopped (Late change as an ECO).

@@ -1,0 +1,42 @@
+Hand-off views of the frozen database
+=====================================
+
+Run V1 is ``make views`` at commit f696103 in the build of run W3, whose
+finished database (F4) signs off (run W4). The views went to
+build/views/frozen/ and are not committed (the integration notes, section
+Hand-off views). Each corner's Liberty model and SPEF were written in a
+session of their own. Step times from logs/times.txt, in seconds, with up to
+four sessions side by side::
+
+    netlist 38
+    ff 149
+    tt 152
+    ss 153
+    check 4
+    shift 73
+    func 82
+    check_shift 11
+    check_func 9
+
+The views check (reports/check.rpt, check_func.rpt and check_shift.rpt)
+passed; its report::
+
+    abstract 319.68 x 159.84 um, die 319.68 x 159.84 um
+    abstract pins 185, design ports 185
+    VDD pin POWER, 58 M9 shapes, 58 straps in the database
+    VSS pin GROUND, 58 M9 shapes, 58 straps in the database
+    ss: 185 ports, 285 arc sets, 179 ports with arcs checked
+    ss: clock to cw_data[0] rising 503.2 ps at 4.0 fF
+    tt: 185 ports, 285 arc sets, 179 ports with arcs checked
+    tt: clock to cw_data[0] rising 375.0 ps at 4.0 fF
+    ff: 185 ports, 285 arc sets, 179 ports with arcs checked
+    ff: clock to cw_data[0] rising 305.3 ps at 4.0 fF
+    func: clock clk period 1111 ps
+    func: clock ring_clk period 4000 ps
+    shift: clock clk period 10000 ps
+    shift: clock ring_clk period 10000 ps
+
+The clock-to-output falls from SS to TT to FF, so the fast model does not
+carry the slow corner's delays. The views of the late change's ECO database
+were not built, since that database has not been routed (Late change as an
+ECO, run E2).

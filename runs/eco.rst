@@ -100,6 +100,31 @@ share the machine with another run's detailed route. Its result on the
 nets' count, the route itself, the ECO's repair on extracted parasitics,
 fill, GDS and its sign-off have not run.
 
+Run E3 ran ``flow/eco.tcl`` alone (``openroad -no_init -exit
+flow/eco.tcl``, THREADS=6, so that it and W5's global-route stage kept
+within the 15 cores) on the same database and keep synthesis, with the
+memory watch set to 2.5 GB. Everything up to the route repeated E2's
+figures. Its detailed route began at 12:07; the router's 0th iteration
+took 20 minutes with 39.4 to 40.8 GB (its log) and ended with 5,112
+violations, mostly shorts and end-of-line keep-outs on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    169      0    161      0     35      0      5      0
+    EOL                  0    132      0    122      0     95      0     20      0     10      0      0
+    Metal Spacing        4    121      0    120      0     39      0     15      0      9      0      0
+    Recheck              0     82      0     78      0     82      0     27      0      6      0      2
+    Short                0    576     40    629      8    390     17    142      0    140      1      2
+    eolKeepOut           0    675      0    450      0    531      0    119      0     48      0      3
+    Total wire length = 979088 um.
+
+The memory watch stopped it at 12:31, 30% into the 1st iteration (4,064
+violations). The router works over the whole die in each iteration however
+few nets were taken out, so the ECO's route costs about what the fix
+stage's route of the whole block costs (72 minutes in run X8) and must run
+alone on this machine. The wire length after the 0th iteration, 979,088 um,
+is 31,687 um above sign-off's figure for the frozen block (947,401 um, run
+W4); how much of that is the ECO's own nets was not measured.
+
 ==================  ============  ==============  =================
 figure              E1            E2              goal
 ==================  ============  ==============  =================

@@ -77,6 +77,8 @@ H1   F4's SRAM hold checks with    final    .       .        +1.5   .         . 
      sign-off's derates
 E2   late change on F4, stopped    eco      +10.4   0        .      .         .       .        .
      in its detailed route
+E3   E2 at 6 threads, stopped in   eco      +10.4   0        .      .         5,112   .        .
+     the route's 1st iteration
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -116,4 +118,5 @@ its +1.5 ps is sign-off's worst hold path, which the flow's stage scripts
 see at +15.5 ps (Worst paths and clock report of run F4).
 E2's slack is the ECO's repair on the frozen route's parasitics and
 estimates for the new nets, before its detailed route, which a memory watch
-stopped (Late change as an ECO).
+stopped (Late change as an ECO). E3's DRC is its router's count after
+the 0th iteration.

@@ -92,8 +92,8 @@ Closed:
 - `make views` writes GDS, netlist, LEF abstract, a Liberty model and SPEF
   for each corner (each corner in a session of its own) and the SDC of each
   mode, and the integration notes give the chip top the views, clock latency
-  and skew, feed points, the ring's chain and the reset lengths. The views
-  were last built on an earlier routed database, not on that of F4.
+  and skew, feed points, the ring's chain and the reset lengths. Run V1
+  built them on F4's database and their check passed (runs/views.rst).
 
 Open:
 
@@ -104,18 +104,26 @@ Open:
   (runs/signoff-run.rst); W4 passed in W3's build with those rows removed.
   The release run of the late change's issue is the next such run.
 - Sign-off's hold figure is +1.5 ps, thin against the closing notes' 4 to
-  6 ps difference between a block and the flat top; the path behind it was
-  not read. The flow's own hold at FF is +10.4 ps.
+  6 ps difference between a block and the flat top. Its path (coefficient
+  write register to the data pin of coefficient bank 0 at FF) and its cause
+  were read (runs/final-paths.rst, run H1): the flow's stage scripts from
+  the clock tree on add an early derate of 0.72 to the SRAMs' checks, which
+  the constraints do not, so the flow sees the SRAMs' 50 ps hold time as
+  36 ps and repaired those pins to +15.5 ps in its own view. Without that
+  derate the flow's extraction gives +1.48 ps, sign-off's figure. Removing
+  it changes every stage from the clock tree on and has not been run.
 - The fix stage's detailed route of the whole block takes 72 minutes and
   41.6 GB at 8 threads (run X8), so the whole run takes about five and a
   half hours on this machine.
-- The late change's ECO (runs/eco.rst): the patch is found, checked by
-  simulation, placed and routed globally on the frozen database (763 cells
-  added, 1,563 nets), but its detailed route, repair and sign-off have not
-  run, so dpd_reconf_eco is not signed off and release 1.0 is not made.
-  The ECO script now routes once, routes again after a DRT-1231 stop with
-  the named pins' nets unrouted, and extracts apart, as the fix stage does;
-  that version has not run.
+- The late change's ECO (runs/eco.rst): on the signed-off database the
+  patch is found, checked by simulation, placed into the rooms and repaired
+  on estimates (run E2: 763 cells added, 1,669 nets to route again, setup
+  from -68.2 to +10.4 ps), but its detailed route works over the whole die
+  with about 40 GB and 20 minutes an iteration (run E3: 5,112 violations
+  after the 0th) and was stopped beside the whole run W5, so its route,
+  repair on extracted
+  parasitics and sign-off have not run; dpd_reconf_eco is not signed off
+  and release 1.0 is not made.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps

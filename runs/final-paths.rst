@@ -153,7 +153,9 @@ With the derate at 1.0 the five worst SRAM pins are wd_in[17] (+1.48 ps)
 and wd_in[12] (+2.46 ps) of coefficient bank 0, addr_in[7] of transform
 bank 0 (+2.53 ps), wdata_in[18] of factor bank 0 (+3.29 ps) and wd_in[2]
 of coefficient bank 1 (+3.58 ps). So the flow's extraction agrees with
-sign-off on hold once the derates are the same. The comment
+sign-off on hold once the derates are the same. Run H2 ran the same script
+on the final database of run W5 (F5) and gave the same two slacks and the
+same five pins. The comment
 beside those lines, that the scale "only adds hold margin at SS", is wrong
 for the check derate. The fix (remove the check's early derate from the
 flow scripts, so that the flow times the SRAM checks as sign-off does) changes

@@ -79,6 +79,14 @@ E2   late change on F4, stopped    eco      +10.4   0        .      .         . 
      in its detailed route
 E3   E2 at 6 threads, stopped in   eco      +10.4   0        .      .         5,112   .        .
      the route's 1st iteration
+P12  W5's placement, as P11        place    -0.2    -0.2     .      .         .       112,868  14,862 um2
+C9   W5's tree, as C8              cts      -15.1   -26.1    +9.3   .         .       120,468  .
+G10  W5's global route, as G9      groute   -20.4   -44.6    -2.6   0         .       127,672  .
+R6   detailed route of G10         route    .       .        .      .         0       .        .
+X9   W5's fix stage, as X8         fix      +5.9    0        +10.4  .         0       127,969  .
+F5   X9, fill, extraction          finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
+W5   whole sign-off run from an    signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+     empty build/, SIGNOFF PASS
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -115,8 +123,15 @@ slack; their hold is its hold figure (the whole sign-off run record).
 H1 times F4's final database with the flow's extraction at the fast corner
 and the SRAM checks without the flow's early derate (scripts/sram_hold.tcl):
 its +1.5 ps is sign-off's worst hold path, which the flow's stage scripts
-see at +15.5 ps (Worst paths and clock report of run F4).
+see at +15.5 ps (Worst paths and clock report of run F4). H2, the same on
+F5, gave the same figures. Runs V1 and V2, the hand-off views of F4 and F5,
+have no row: their record is Hand-off views of the frozen database.
 E2's slack is the ECO's repair on the frozen route's parasitics and
 estimates for the new nets, before its detailed route, which a memory watch
 stopped (Late change as an ECO). E3's DRC is its router's count after
 the 0th iteration.
+P12 to W5 are the stages of run W5, ``make signoff RECORD=1`` from an empty
+build/ at commit f696103 without a stop and with no input changed during
+the run. Their stage reports are the same files as those of P11 to F4, so
+their figures are those rows' (the whole sign-off run record); W5 gives
+the sign-off command's slack and hold figure.

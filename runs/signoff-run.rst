@@ -279,3 +279,51 @@ What this leaves open: no single ``make signoff`` from an empty build/ has
 yet ended in SIGNOFF PASS, and sign-off's hold figure of +1.5 ps was not
 traced to its path (the flow's own extraction gives +10.4 ps at FF and
 +50.3 ps at SS).
+
+Run W5
+------
+
+Run W5 is ``make signoff RECORD=1`` from an empty build/ (a new cache
+folder), started at commit f696103 at 11:01 and run to its end without a
+stop and without any change to its inputs during the run: 285.7 minutes
+of wall time (``time``: real 285m43s, user 1309m8s). Its stages are P12,
+C9, G10, R6, X9 and F5 in the run table. Stage times from
+build/flow/reports/times.txt, in seconds: synthesis 545, floorplan to
+placement 506, tree 581, global route 4,530, detailed route 3,576, fix
+4,298 (its whole-block route 58 minutes, 41.7 GB peak), finish 271. The
+sign-off command took about 41 minutes with six jobs and the final checks
+about 6.
+
+Every stage report that W3 also wrote is the same file in both builds
+(``cmp`` of place.rpt, cts_clock.rpt, groute.rpt, route.rpt,
+fix_before.txt, fix_after.txt, finish.rpt and finish_clock.rpt), and the
+fix stage's log gives X8's counts again: 11 slew buffers, 73 cells resized,
+285 hold buffers, router markers 26827 3023 1587 37 10 10 6 3 3 0, 0
+unrouted nets. Of the sign-off command's 91 figures in report.json only
+rtl_simulation_s (a run time) differs from W4's; runs/signoff.csv, written
+again by ``--record``, is unchanged.
+
+W5's verdict::
+
+    SIGNOFF PASS dpd_reconf: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+    figures: bench_row_cycles=465 synth_cells=1.0238e+05 die_area_um2=51098
+    core_area_um2=49045 cell_area_um2=16350 wire_length_um=9.474e+05
+    power_mw=180.75 period_ns=1.111 setup_slack_ns=0.0059
+    hold_slack_ns=0.001484 timed_endpoints=58268 exceptions=10
+    excepted_endpoints=27840 max_delays_ns=4.111
+
+The final checks of W5 pass::
+
+    SCAN SHIFT PASS: 16 chains, 1929 cycles
+    XCHECK PASS: 998 clk and 269 ring_clk cycles without X or Z, 7 reads
+    clock clk slow: insertion 346.4 ps, skew 72.1 ps: pass
+    clock clk typical: insertion 278.9 ps, skew 59.9 ps: pass
+    clock clk fast: insertion 243.9 ps, skew 55.0 ps: pass
+    SLVT share 3.6% of cells, limit 32%: pass
+    core utilization 60.5% (reported, no limit after placement)
+    final checks: pass
+
+W5 is the one ``make signoff`` from an empty build/ that ends in SIGNOFF
+PASS with the final checks passing. Its hold figure of +1.5 ps is the SRAM
+data pin path read in run H1 (Worst paths and clock report of run F4).

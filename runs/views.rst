@@ -36,6 +36,9 @@ passed; its report::
     shift: clock clk period 10000 ps
     shift: clock ring_clk period 10000 ps
 
+Run V2 is ``make views`` in the build of run W5 after its sign-off, at the
+same commit. Its views check passed with the same report, line for line.
+
 The clock-to-output falls from SS to TT to FF, so the fast model does not
 carry the slow corner's delays. The views of the late change's ECO database
 were not built, since that database has not been routed (Late change as an

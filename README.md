@@ -12,14 +12,13 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 ![routed layout](runs/final.png)
 
 The picture is the routed and filled database of run F4 (see runs/). The
-block signs off: run W4, `make signoff RECORD=1` in the build of the whole
-run W3, ended SIGNOFF PASS (28 checks passed) and the project's final
-checks passed. W3, `make signoff RECORD=1` from an empty build/ without a
-stop, built every stage to GDS and ended SIGNOFF FAIL only because the
-pending rows of slack and electrical had nothing left under them; those
-rows were removed, and W4 ran only the sign-off command and the final
-checks on W3's databases (runs/signoff-run.rst). Release 1.0 has not been
-made, since the late change's ECO database is not routed and signed off.
+block signs off: run W5, `make signoff RECORD=1` from an empty build/ at
+commit f696103, run without a stop in 286 minutes, built every stage to
+GDS, ended **SIGNOFF PASS dpd_reconf: 28 passed**, and the project's final
+checks passed (runs/signoff-run.rst). Its stages gave the same reports as
+those of the earlier whole run W3 (F4 and the picture among them). Release
+1.0 has not been made, since the late change's ECO database is not routed
+and signed off.
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -28,30 +27,31 @@ it as a patch in eco/ that the ECO flow applies to a copy. The die is
 
 ## Targets and results
 
-Every figure of runs F4, W3 and W4 comes from one build, `make signoff
-RECORD=1` from an empty build/ started at commit 76f5975, whose fix stage
-ran c67f547's script (synthesis, placement P11, clock tree C8, global route
-G9, detailed route R5, post-route repair X8, finish F4, sign-off W3), and
-the sign-off command and final checks run again in that build (W4).
+Every figure of run W5 comes from its own build, `make signoff RECORD=1`
+from an empty build/ at commit f696103 (synthesis, placement P12, clock tree
+C9, global route G10, detailed route R6, post-route repair X9, finish F5,
+sign-off W5). Its stage reports are the same files as those of run W3's
+stages P11 to F4, whose records (runs/) the rows cite where they give more
+detail.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS +5.9 ps (sign-off slack check passes, setup_slack_ns 0.0059; the flow's extraction gives the same) | W4, F4 |
-| hold at FF and SS | slack 0 | +10.4 ps at FF in the flow; sign-off's hold figure +1.5 ps (hold_slack_ns 0.001484; its path was not read), slack check passes | W4, F4 |
-| slew at SS | 0.32 ns | no pin over (electrical check passes) | W4 |
-| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | W4 |
-| cells | about 52,000 (estimate) | 102,379 synthesized, 120,599 routed without taps and fill | W4, F4 |
+| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS +5.9 ps (sign-off slack check passes, setup_slack_ns 0.0059; the flow's extraction gives the same) | W5, F5 |
+| hold at FF and SS | slack 0 | sign-off's hold figure +1.5 ps (hold_slack_ns 0.001484, an SRAM data pin at FF), slack check passes; the flow shows +10.4 ps at FF, since its SRAM checks carry an early derate (run H1) | W5, H1 |
+| slew at SS | 0.32 ns | no pin over (electrical check passes) | W5 |
+| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | W5 |
+| cells | about 52,000 (estimate) | 102,397 synthesized, 120,599 routed without taps and fill | W5, F5 |
 | SRAM macros | 18 | 18 | RTL |
 | outline | 2:1, long side east-west | die 319.68 x 159.84 um, core 315.36 x 155.52 um | P10 |
-| starting utilization | 53% | 53.5% at the floorplan, 60.5% routed | P11, F4 |
-| clock insertion delay, every corner | 350 ps | 346.4 ps at SS, 278.9 ps at TT, 243.9 ps at FF | F4 |
-| clock skew, every corner | 80 ps | 72.1 ps at SS, 59.9 ps at TT, 55.0 ps at FF | F4 |
-| SLVT share | at most 32% | 3.6% of cells | F4 |
-| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.83% VDD, 2.44% VSS (sign-off ir) | P9, W4 |
+| starting utilization | 53% | 53.5% at the floorplan, 60.5% routed | P12, F5 |
+| clock insertion delay, every corner | 350 ps | 346.4 ps at SS, 278.9 ps at TT, 243.9 ps at FF | F5 |
+| clock skew, every corner | 80 ps | 72.1 ps at SS, 59.9 ps at TT, 55.0 ps at FF | F5 |
+| SLVT share | at most 32% | 3.6% of cells | F5 |
+| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.83% VDD, 2.44% VSS (sign-off ir) | P9, W5 |
 | supply stacks' share of any routing layer, M2 to M7 | about 10% | 9.5% of M6 in the worst column; 12.4% in the worst 10.8 um window | P9 |
-| detailed route | 0 markers | 0 router markers after the repair's route of the whole block; sign-off routing and drc pass | X8, W4 |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W4 |
-| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W4 |
+| detailed route | 0 markers | 0 router markers after the repair's route of the whole block; sign-off routing and drc pass | X9, W5 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W5 |
+| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W5 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -71,14 +71,15 @@ Closed:
 - The power grid of one-cut stacks on track with staggered rail taps
   (runs/power-grid.rst): the flow's drop with the chip top's feed points is
   1.60% and every layer's loss per column is within 10%.
-- The block signs off: SIGNOFF PASS for dpd_reconf in run W4 (28 checks
+- The block signs off from an empty build/: SIGNOFF PASS for dpd_reconf in
+  run W5, one `make signoff RECORD=1` without a stop (28 checks
   passed, among them slack, electrical, routing, drc, lvs, rtl, equiv,
   gatesim, clocks, ir, power and goals), and the project's final checks on
   its routed netlist: scan shift through all 16 chains, the four-state
   simulation, and the clock, SLVT and utilization figures.
 - Setup, hold and slew, by the post-route repair on extracted parasitics
-  followed by a detailed route of the whole block from its guides (run X8,
-  runs/routing.rst): setup from -57.8 to +5.9 ps at SS, hold from -4.5 to
+  followed by a detailed route of the whole block from its guides (runs X8
+  and X9, runs/routing.rst): setup from -57.8 to +5.9 ps at SS, hold from -4.5 to
   +10.4 ps at FF, 0 router markers.
 - Detailed routing to zero markers on that grid: run R4 went from 26,393
   violations to 0 with the router's normal iterations in 57 minutes
@@ -92,17 +93,12 @@ Closed:
 - `make views` writes GDS, netlist, LEF abstract, a Liberty model and SPEF
   for each corner (each corner in a session of its own) and the SDC of each
   mode, and the integration notes give the chip top the views, clock latency
-  and skew, feed points, the ring's chain and the reset lengths. Run V1
-  built them on F4's database and their check passed (runs/views.rst).
+  and skew, feed points, the ring's chain and the reset lengths. Runs V1
+  and V2 built them on the databases of F4 and of W5's F5, and their check
+  passed (runs/views.rst).
 
 Open:
 
-- No single `make signoff` from an empty build/ has ended in SIGNOFF PASS
-  yet: W3 ended SIGNOFF FAIL only on the stale pending rows of slack and
-  electrical, and its final checks did not run, since its make started the
-  fix stage again after that stage's script had changed during the run
-  (runs/signoff-run.rst); W4 passed in W3's build with those rows removed.
-  The release run of the late change's issue is the next such run.
 - Sign-off's hold figure is +1.5 ps, thin against the closing notes' 4 to
   6 ps difference between a block and the flat top. Its path (coefficient
   write register to the data pin of coefficient bank 0 at FF) and its cause
@@ -112,18 +108,18 @@ Open:
   36 ps and repaired those pins to +15.5 ps in its own view. Without that
   derate the flow's extraction gives +1.48 ps, sign-off's figure. Removing
   it changes every stage from the clock tree on and has not been run.
-- The fix stage's detailed route of the whole block takes 72 minutes and
-  41.6 GB at 8 threads (run X8), so the whole run takes about five and a
-  half hours on this machine.
+- The fix stage's detailed route of the whole block takes 58 to 72 minutes
+  and 41.7 GB at 8 threads (runs X8 and X9), and the whole run W5 took 286
+  minutes on this machine; nothing else that routes can share the machine
+  with it.
 - The late change's ECO (runs/eco.rst): on the signed-off database the
   patch is found, checked by simulation, placed into the rooms and repaired
   on estimates (run E2: 763 cells added, 1,669 nets to route again, setup
   from -68.2 to +10.4 ps), but its detailed route works over the whole die
   with about 40 GB and 20 minutes an iteration (run E3: 5,112 violations
   after the 0th) and was stopped beside the whole run W5, so its route,
-  repair on extracted
-  parasitics and sign-off have not run; dpd_reconf_eco is not signed off
-  and release 1.0 is not made.
+  repair on extracted parasitics and sign-off have not run;
+  dpd_reconf_eco is not signed off and release 1.0 is not made.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps

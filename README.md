@@ -134,8 +134,10 @@ Open:
 - A two-lane build would need four rows in flight to reach 233 cycles a
   row (schedule model); only one lane is built.
 - CI (`.ci/run`) passed on clean clones in 1,077 s and 1,346 s (18 and 22
-  minutes), each while a flow run shared the machine; the second is over
-  the 20 minutes aimed at, and synthesis takes 6 to 9 minutes of it.
+  minutes), each while a flow run shared the machine, and in 1,110 s (18.5
+  minutes) at commit f1274cc with an empty HOME and the machine otherwise
+  idle; under load it goes over the 20 minutes aimed at, and synthesis
+  takes 6 to 9 minutes of it.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed; the difference between the

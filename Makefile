@@ -6,7 +6,7 @@ THREADS ?= 8
 SIGNOFF_CORES ?= 6
 export TMPDIR ?= /tmp
 
-.PHONY: all check vectors schedule bench mutants early floorplan-check signoff final-checks views eco-src eco-synth eco long clean
+.PHONY: all check vectors schedule bench mutants early floorplan-check signoff final-checks final-checks-eco views eco-src eco-synth eco-bench eco long clean
 
 all: place
 
@@ -39,19 +39,28 @@ floorplan-check: place
 	openroad -exit -no_init -python scripts/check_floorplan.py build/flow/place.odb
 	openroad -exit -no_init -python scripts/check_floorplan.py --selftest build/flow/place.odb
 
-# the landing check that CI runs; mutants and the flow run side by side, and so do the
-# checks of the placed database
+# the landing check that CI runs; mutants, the patched copy's bench and the flow run
+# side by side, and so do the checks of the placed database
 check: vectors
-	$(MAKE) -j4 mutants place
+	$(MAKE) -j4 mutants place eco-bench
 	$(MAKE) -j2 early floorplan-check
 
-# The whole sign-off: every stage to GDS, then the command and the project's own checks
-# of what it does not measure. Every check runs even when an earlier one fails, and
-# the target fails if any did. RECORD=1 also writes runs/signoff.csv (--record).
-signoff: $(FLOW)/final.gds $(FLOW)/reports/final.png
+# The whole sign-off of both databases: every stage of the frozen block to GDS, the
+# late change's rounds on it, then the command on each configuration and the project's
+# own checks of what it does not measure. The two sign-off runs go side by side. Every
+# check runs even when an earlier one fails, and the target fails if any did. RECORD=1
+# also writes both configurations' rows of runs/signoff.csv (--record).
+ECO_CONFIG := signoff/dpd_reconf_eco.toml
+
+signoff: $(FLOW)/final.gds $(FLOW)/reports/final.png eco
 	@failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff_frozen.log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff_eco.log 2>&1 & late=$$!; \
+	wait $$frozen || failed="$$failed signoff"; \
+	wait $$late || failed="$$failed signoff-eco"; \
+	tail -3 build/signoff_frozen.log build/signoff_eco.log; \
 	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \
+	$(MAKE) --no-print-directory final-checks-eco || failed="$$failed final-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # scan shift through every chain of the final netlist, four-state reset check, and the
@@ -63,6 +72,15 @@ final-checks: $(FLOW)/final.gds
 	scripts/finish_figures.sh $(FLOW)/reports || failed="$$failed figures"; \
 	if [ -n "$$failed" ]; then echo "final checks: failed:$$failed"; exit 1; fi; \
 	echo "final checks: pass"
+
+# the same checks on the ECO database, with its chains and the patched copy's netlist
+final-checks-eco: $(ECO)/final.gds $(ECO)/reports/finish.rpt eco-synth
+	@failed=""; \
+	DATABASE=$(ECO)/final.odb CHAINS=$(ECO)/reports/scan_chains_eco.txt DFT_WORK=build/dft/eco scripts/scan_shift.sh || failed="$$failed scan-shift"; \
+	NETLIST=$(ECO_SRC)/build/flow/synth/dpd_reconf.v DFT_WORK=build/dft/eco scripts/xcheck.sh || failed="$$failed xcheck"; \
+	scripts/finish_figures.sh $(ECO)/reports || failed="$$failed figures"; \
+	if [ -n "$$failed" ]; then echo "final checks (ECO): failed:$$failed"; exit 1; fi; \
+	echo "final checks (ECO): pass"
 
 clean:
 	rm -rf build/*

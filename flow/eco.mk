@@ -5,6 +5,10 @@ ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
 
 eco-src: $(ECO)/src.done
 
+# the patched copy's bench, which CI runs beside the frozen block's checks
+eco-bench: $(ECO)/src.done
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_bench
+
 # the copy keeps its own build folder, so its synthesis reruns only when its inputs change
 eco-synth: $(ECO)/src.done
 	$(MAKE) -C $(ECO_SRC) synth
@@ -41,15 +45,22 @@ $(ECO)/src.done: $(ECO)/src.hash
 
 # The late change on the routed database: the patched copy is synthesized twice, by
 # the frozen script for sign-off's comparison, and with the cut wires kept for the
-# patch, which flow/eco.tcl takes from it.
+# patch, which flow/eco.tcl takes from it. Each round keeps a hash of its inputs, and
+# the rounds hash the keep netlist itself, so that a change to the copy's documents or
+# benches redoes neither.
 ECO_KEEP := $(ECO_SRC)/build/flow/synth_keep/dpd_reconf.v
-hash_inputs_eco = $(FLOW)/finish.hash $(ECO)/src.hash flow/eco.tcl flow/fix_extract.tcl flow/eco_synth.tcl scripts/eco_netlist.py $(STAGE_COMMON)
+hash_inputs_eco_keep = flow/eco_synth.tcl flow/settings.tcl $(ECO_SRC)/rtl/files.f $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/*.v)
+hash_inputs_eco_route = $(FLOW)/finish.hash $(ECO_KEEP) flow/eco.tcl flow/eco_common.tcl scripts/eco_netlist.py $(STAGE_COMMON)
+hash_inputs_eco_fix = $(ECO)/route.hash flow/eco_fix.tcl flow/eco_extract.tcl flow/fix_extract.tcl flow/eco_common.tcl $(STAGE_COMMON)
 
-eco: $(ECO)/final.gds $(ECO)/reports/final.png
+eco: $(ECO)/final.gds $(ECO)/reports/final.png $(ECO)/reports/finish.rpt eco-synth
 
-$(ECO)/eco.hash: FORCE $(FLOW)/finish.hash $(ECO)/src.hash
+$(ECO)/keep.hash: FORCE $(ECO)/src.done
+$(ECO)/route.hash: FORCE $(FLOW)/finish.hash $(ECO_KEEP)
+$(ECO)/fix.hash: FORCE $(ECO)/route.hash
+$(ECO)/keep.hash $(ECO)/route.hash $(ECO)/fix.hash:
 	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@sha256sum $(hash_inputs_eco) > $@.new
+	@sha256sum $(hash_inputs_eco_$(basename $(notdir $@))) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # like run_step, with the logs and times under build/eco
@@ -60,10 +71,17 @@ define eco_step
 	echo "$(1) $$(( $$(date +%s) - start ))" >> $(ECO)/reports/times.txt
 endef
 
-$(ECO)/final.odb: $(ECO)/eco.hash $(ECO)/src.done | $(FLOW)/final.odb
-	$(MAKE) --no-print-directory eco-synth
+$(ECO_KEEP): $(ECO)/keep.hash
 	$(call eco_step,synth_keep,cd $(ECO_SRC) && yosys -c flow/eco_synth.tcl)
+
+# patch, placement into the rooms, scan links, repair on estimates and the route
+$(ECO)/route.odb: $(ECO)/route.hash | $(FLOW)/final.odb
 	$(call eco_step,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(ECO)/reports/eco_route.rpt
+
+# repair on extracted parasitics, route, fill and the final views
+$(ECO)/final.odb: $(ECO)/fix.hash | $(ECO)/route.odb
+	$(call eco_step,eco_fix,$(OPENROAD) flow/eco_fix.tcl)
 	@cat $(ECO)/reports/eco.rpt
 
 # the same stream-out as the frozen GDS, with the layer file's LEF paths counted from
@@ -90,3 +108,8 @@ $(ECO)/final.gds: $(ECO)/final.odb
 
 $(ECO)/reports/final.png: $(ECO)/final.odb flow/eco_picture.tcl
 	$(call eco_step,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_picture.tcl)
+
+# clock, SLVT and utilization reports of the final ECO database, as the finish stage
+# writes them for the frozen one
+$(ECO)/reports/finish.rpt: $(ECO)/final.odb flow/eco_reports.tcl scripts/clock_report.tcl scripts/cell_report.tcl
+	$(call eco_step,reports,$(OPENROAD) flow/eco_reports.tcl)

@@ -6,40 +6,14 @@ set eco_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/flow/fin
 set eco_netlist [expr {[info exists ::env(ECO_NETLIST)] ? $::env(ECO_NETLIST) : "build/eco/src/build/flow/synth_keep/dpd_reconf.v"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "build/eco"}]
 set rooms_file [expr {[info exists ::env(ECO_ROOMS)] ? $::env(ECO_ROOMS) : "build/flow/reports/eco_room.rpt"}]
-set before_report [expr {[info exists ::env(ECO_BEFORE)] ? $::env(ECO_BEFORE) : "build/flow/reports/finish.rpt"}]
 set reports $eco_out/reports
 file mkdir $reports
 
-# slow and fast corners
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
-  read_liberty -corner fast $lib
-}
-read_db $eco_db
-set ::clock_tree_built 1
-load_flow_constraints
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-
-# Derates are not set per corner in one session, so the SRAMs take the fast corner's
-# early scale at both corners.
-set macro_cells [get_lib_cells [lmap name $macro_masters {string cat */ $name}]]
-set_timing_derate -cell_delay -early 0.72 $macro_cells
-set_timing_derate -cell_check -early 0.72 $macro_cells
+source flow/eco_common.tcl
 
 # the frozen route's extracted parasitics, for the nets that the change keeps
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/flow/final.spef"}]
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_spef
-}
-
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set db [ord::get_db]
-set block [ord::get_db_block]
+eco_open $eco_db $eco_spef
 
 # fill and rooms
 remove_fillers
@@ -71,23 +45,9 @@ if {$released == 0} {
 }
 puts "room blockages released: $released"
 
-proc timing_summary {} {
-  set lines {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    lappend lines "$corner setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
-    lappend lines "$corner setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
-    lappend lines "$corner hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
-    lappend lines "$corner hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]"
-  }
-  return $lines
-}
-
-# cells as routed: master and location
-set as_routed {}
-foreach inst [$block getInsts] {
-  dict set as_routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+# cells as routed: master and location, kept for the instance report
+set as_routed [snapshot]
+write_cells $as_routed $eco_out/frozen_cells.txt
 
 # netlist of the database, for the patch
 set dump $eco_out/eco_database.txt
@@ -265,33 +225,7 @@ dict for {room insts} $room_of {
 }
 
 # legalize with every routed cell held where it is
-# New and resized cells keep a site from their neighbours, as in the post-route repair
-# (the router found no access point on pins beside new cells in run X2, DRT-1231).
-proc legalize {} {
-  set held {}
-  set padded {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::as_routed [$inst getName]]
-        && [lindex [dict get $::as_routed [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    } elseif {[$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
-      lappend padded $inst
-    }
-  }
-  foreach inst $padded {
-    dpl::set_padding_inst $inst 1 1
-  }
-  detailed_placement
-  foreach inst $padded {
-    dpl::set_padding_inst $inst 0 0
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-legalize
+legalize $as_routed
 
 # new clock pins on the nearest leaf of their tree
 foreach item $clock_pins {
@@ -320,196 +254,126 @@ foreach item $clock_pins {
   dict set touched_nets [$best getName] 1
 }
 
-# nets whose pins changed since a snapshot: the patch's, and those of new, resized or
-# moved cells; their wires are taken out and they are routed again
-set rerouted_nets {}
-proc route_changed {snapshot touched drc_file} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
+# scan links of the new flops
+# Each new flop joins the chain of the nearest chain flop on its own clock leaf, right
+# after it. The new flop takes over the scan input net of the next flop in the chain
+# (or of the chain's output buffer), which takes the new flop's output in turn, so any
+# hold buffers on that link stay in front of the new flop. Its enable moves from the
+# port's net to that neighbour's leaf of the enable tree.
+set chains_file [expr {[info exists ::env(ECO_CHAINS)] ? $::env(ECO_CHAINS) : "build/flow/reports/scan_chains_fix.txt"}]
+set chains {}
+set chain_domain {}
+set chain_of {}
+foreach line [read_lines $chains_file] {
+  if {[regexp {^chain ([0-9]+) domain (\S+) length ([0-9]+)$} $line -> chain domain length]} {
+    set current $chain
+    dict set chains $chain {}
+    dict set chain_domain $chain $domain
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    dict lappend chains $current $name
+    dict set chain_of $name $current
+  } else {
+    utl::error FLW 100 "$chains_file: cannot read '$line'"
   }
-  foreach name [dict keys $touched] {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$net getITermCount] + [$net getBTermCount] == 0} {
-      odb::dbNet_destroy $net
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set ::rerouted_nets $name 1
-  }
-  puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental
-  if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
-    write_db $::eco_out/eco_groute.odb
-    utl::warn FLW 94 "ECO_STOP=groute: stopped before detailed routing, $::eco_out/eco_groute.odb written"
-    exit 0
-  }
-  # A detailed route on a routed block can stop with DRT-1231 on a pin of a net that
-  # was not touched: runs X2 to X4 stopped so in the router's 2nd iteration, on pins
-  # that pin access had served. The wires of the nets named are taken out too, keeping
-  # their guides, and the route runs again, at most three times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
-    if {![llength $pins] || $attempt == 3} {
-      utl::error FLW 96 "ECO detailed route stopped in attempt $attempt: $message"
-    }
-    foreach pin $pins {
-      set slash [string last / $pin]
-      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 97 "DRT-1231 names $pin, whose instance is not in the block"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict set ::rerouted_nets [$net getName] 1
-      puts "eco: route attempt $attempt stopped on $pin without an access point; [$net getName] loses its wires too"
-    }
-  }
-  set violations 0
-  if {[file exists $drc_file]} {
-    set handle [open $drc_file]
-    foreach line [split [read $handle] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-      }
-    }
-    close $handle
-  }
-  return $violations
 }
-
-proc snapshot {} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+set linked {}
+foreach inst $added {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
-  return $cells
+  set clock_net [[$inst findITerm CLK] getNet]
+  set box [$inst getBBox]
+  set best ""
+  set best_distance 0
+  foreach pin [$clock_net getITerms] {
+    set other [$pin getInst]
+    if {$other eq $inst || ![dict exists $chain_of [$other getName]]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 101 "no chain flop on [$clock_net getName], the clock leaf of [$inst getName]"
+  }
+  set chain [dict get $chain_of [$best getName]]
+  set order [dict get $chains $chain]
+  set index [lsearch -exact $order [$best getName]]
+  if {$index == [llength $order] - 1} {
+    set sink [[$block findInst scan_out_buffer_$chain] findITerm A]
+  } else {
+    set sink [[$block findInst [lindex $order [expr {$index + 1}]]] findITerm SI]
+  }
+  set scan_net [$sink getNet]
+  set output [[$inst findITerm QN] getNet]
+  set scan_input [$inst findITerm SI]
+  $scan_input disconnect
+  $scan_input connect $scan_net
+  $sink disconnect
+  $sink connect $output
+  set enable [$inst findITerm SE]
+  set port_enable [$enable getNet]
+  set leaf_enable [[$best findITerm SE] getNet]
+  $enable disconnect
+  $enable connect $leaf_enable
+  foreach net [list $scan_net $output $port_enable $leaf_enable] {
+    dict set touched_nets [$net getName] 1
+  }
+  dict set chains $chain [linsert $order [expr {$index + 1}] [$inst getName]]
+  dict set chain_of [$inst getName] $chain
+  lappend linked "[$inst getName] chain $chain after [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
 }
+puts "scan links: [llength $linked] new flops"
+puts [join $linked "\n"]
+set handle [open $reports/scan_chains_eco.txt w]
+dict for {chain order} $chains {
+  puts $handle "chain $chain domain [dict get $chain_domain $chain] length [llength $order]"
+  foreach name $order {
+    puts $handle "  $name"
+  }
+}
+close $handle
 
-# repair, then one route of the patch and the repair together
-# The unchanged nets keep the frozen route's extracted parasitics; the patch's and the
-# repair's new nets are timed on estimates (EST-0027), which the margins cover.
+# repair on estimates, then one route of the patch and the repair together
+# The unchanged nets keep the frozen route's extracted parasitics and the new nets are
+# timed on estimates (EST-0027). The margins stay under the frozen block's own worst
+# slack, so that paths which the change does not reach are left as they are, and the
+# round on extracted parasitics after the route mends what the estimates missed.
 # Extraction rewrites the wires that it reads (odb::orderWires), and a database routed
 # again after it diverged in run X1, so no extraction runs in this session.
 set patched [timing_summary]
-set eco_setup_margin 10
-set eco_hold_margin 10
+puts "after the patch, before repair"
+puts [join $patched "\n"]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
-legalize
-set violations [route_changed $as_routed $touched_nets $reports/eco_drc.rpt]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 3
+set repaired [timing_summary]
+legalize $as_routed
+set rerouted [route_changed $as_routed $touched_nets $reports/eco_drc.rpt]
+set violations [drc_count $reports/eco_drc.rpt]
+set unrouted [unrouted_count]
+write_db $eco_out/route.odb
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set rerouted [dict size $rerouted_nets]
-
-# instances added, resized or moved
-set kinds {added 0 resized 0 moved 0}
-set report [open $reports/eco_instances.rpt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  lassign [$inst getLocation] x y
-  if {![dict exists $as_routed $name]} {
-    set kind added
-  } else {
-    lassign [dict get $as_routed $name] old_master old_location
-    if {$old_master ne $master} {
-      set kind resized
-    } elseif {$old_location ne [list $x $y]} {
-      set kind moved
-    } else {
-      continue
-    }
-  }
-  dict incr kinds $kind
-  puts $report [format "%-8s %-28s %9.3f %9.3f %s" $kind $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $name]
-}
-foreach item $removed {
-  puts $report [format "%-8s %-28s %9s %9s %s" removed [lindex $item 0] . . [lindex $item 1]]
-}
-dict for {kind count} $kinds {
-  puts $report "cells_$kind $count"
-}
-puts $report "cells_removed [llength $removed]"
-puts $report "nets_rerouted $rerouted"
-close $report
-
-# fill
-# One filler of each flavor, since the filler beside a cell must carry its implant.
-set fill_cells {}
-foreach flavor {R L SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# final views, written before extraction, which drops the router's patches
-write_db $eco_out/final.odb
-write_def $eco_out/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_out/final.v
-
-# extraction of the ECO database, in a session of its own
-exec env FIX_DB=$eco_out/final.odb FIX_SPEF=$eco_out/final.spef FIX_SUMMARY=$reports/eco_after.txt FIX_PATHS=$reports/eco \
-  openroad -exit -no_init flow/fix_extract.tcl > $reports/eco_extract.log 2>@1
-set handle [open $reports/eco_after.txt]
-set after [split [string trim [read $handle]] "\n"]
-close $handle
-set report [open $reports/eco.rpt w]
-puts $report "late change on $eco_db, extracted parasitics"
-if {[file exists $before_report]} {
-  puts $report "before, from $before_report"
-  set handle [open $before_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(slow|fast) (setup|hold)_} $line]} {
-      puts $report $line
-    }
-  }
-  close $handle
-}
+set report [open $reports/eco_route.rpt w]
+puts $report "late change on $eco_db, routed"
 puts $report "after the patch, before repair (estimates on the new nets)"
 puts $report [join $patched "\n"]
-puts $report "after"
-puts $report [join $after "\n"]
-dict for {kind count} $kinds {
-  puts $report "cells_$kind $count"
-}
-puts $report "cells_removed [llength $removed]"
-puts $report "nets_rerouted $rerouted"
+puts $report "after repair (estimates on the new nets)"
+puts $report [join $repaired "\n"]
+puts $report "scan_links [llength $linked]"
+puts $report "nets_rerouted [dict size $rerouted]"
 puts $report "drc_violations $violations"
 puts $report "unrouted_nets $unrouted"
 close $report
-puts [exec cat $reports/eco.rpt]
-
+set handle [open $eco_out/rerouted_nets.txt w]
+puts $handle [join [dict keys $rerouted] "\n"]
+close $handle
+puts [exec cat $reports/eco_route.rpt]
+# the repair round routes again where violations are left
 if {$violations > 0 || $unrouted > 0} {
-  utl::error FLW 95 "the ECO route left $violations DRC violations and $unrouted unrouted nets"
+  utl::warn FLW 95 "the ECO route left $violations DRC violations and $unrouted unrouted nets"
 }

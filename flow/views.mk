@@ -17,13 +17,18 @@ views_openroad = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD) flow/vi
 # made by pattern rules, and kept even when only a check asks for them
 .SECONDARY: $(views_files)
 
-# The database is brought up to date first. The sessions then run side by side, at most
-# VIEWS_JOBS of them, since each corner session holds about 2.3 GB.
-views: $(VIEWS_DB) $(VIEWS_GDS)
+# Both databases are brought up to date first, the frozen block's and the late
+# change's. The sessions of each then run side by side, at most VIEWS_JOBS of them,
+# since each corner session holds about 2.3 GB.
+views: $(FLOW)/final.odb $(FLOW)/final.gds $(ECO)/final.odb $(ECO)/final.gds
+	@$(MAKE) --no-print-directory views-one VIEWS_DB=$(FLOW)/final.odb VIEWS_NAME=frozen
+	@$(MAKE) --no-print-directory views-one VIEWS_DB=$(ECO)/final.odb VIEWS_NAME=eco
+
+views-one: $(VIEWS_DB) $(VIEWS_GDS)
 	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-all
 	@cat $(views_checks)
 
-.PHONY: views-all
+.PHONY: views-one views-all
 views-all: $(views_files) $(views_checks)
 
 # Like run_step, with the log beside the views. A failed step removes its outputs.

@@ -59,8 +59,8 @@ vertical layers closed             about 44% (M3)         1.3% M3, 3.6% M5,
                                                           4.8% M7
 horizontal layers, worst column    every rail             6.3% M4, 9.5% M6
 static drop, flow, 8 feeds         not run                1.60% VDD, 1.38% VSS
-static drop, sign-off              0.67% VDD, 0.92% VSS   see the whole run
-                                   (fed along the
+static drop, sign-off              0.67% VDD, 0.92% VSS   2.83% VDD, 2.44% VSS
+                                   (fed along the         (run W5)
                                    straps)
 =================================  =====================  =====================
 
@@ -68,3 +68,97 @@ The pin channels are the one place where the stacks close more than 10% of
 a layer locally (12.4% of M6 in the worst 10.8 um window), because a rail
 there reaches only one strap of its net. Detailed routing on this grid is
 recorded with the routing runs.
+
+Drop of the flow and of sign-off
+--------------------------------
+
+Sign-off's ir check of run W5 gives 2.83% on VDD (19.83 mV) and 2.44% on VSS
+(17.10 mV), where the flow's analysis gave 1.60% and 1.38% on the placement
+of P9. The whole sign-off run writes no flow drop report, because only
+``make place`` builds ``ir_place.rpt``. Run I1 is ``flow/ir.tcl`` unchanged
+on F5's final database, the one that W5 signed off, and gives 11.19 mV and
+9.68 mV, exactly P9's figures, so the stage does not account for the gap.
+Both analyses run OpenROAD's PSM without Liberty and differ only in their
+inputs:
+
+=======================  =================================  =================================
+input                    flow (``flow/ir.tcl``)             sign-off ir (W5)
+=======================  =================================  =================================
+supply                   0.7 V                              0.7 V
+feed points              58 M9 straps of each net, 8 a      the same 464 points of each net
+                         strap                              (``power.sources``)
+feed contact             1.2 x 2.16 um                      1.2 x 1.2 um
+macro power              157.58 mW, by master (W1's         157.60 mW, each instance's
+                         workload power plus the            Liberty power at W5's workload
+                         specification's estimate)          plus the same estimate
+logic power              21.3 mW (W1), spread by area over  23.15 mW, each cell's power at
+                         674,084 placed cells, fill         W5's workload (TT, clk at
+                         included                           1.111 ns)
+resistances              sheet and cut values, M8 and M9    the same values (V9 and Pad are
+                         at M7's 0.401 ohm a square         also set and unused)
+=======================  =================================  =================================
+
+Runs I2 to I5 are copies of ``flow/ir.tcl`` with one input changed, run
+outside the repository on F5's database. I2 spreads 23.152 mW by area in
+place of 21.3 mW. I3 gives every placed cell its total power from sign-off's
+``power/instances.tsv`` of W5 (all 674,084 cells found, 23.152 mW in all,
+fill at zero). I4 shortens the feed contacts to 1.2 x 1.2 um. I5 makes both
+changes of I3 and I4. The first line of their reports still prints 21.3 mW,
+which is the unchanged header.
+
+===  ===========================  ==================  ==================  ======================
+run  input changed from I1        VDD worst           VSS worst           worst pin
+===  ===========================  ==================  ==================  ======================
+I1   none (``flow/ir.tcl``)       11.19 mV, 1.60%     9.68 mV, 1.38%      factor banks 1 and 3
+I2   logic 23.15 mW by area       11.19 mV, 1.60%     9.68 mV, 1.38%      factor banks 1 and 3
+I3   each cell's sign-off power   19.81 mV, 2.83%     17.08 mV, 2.44%     bank 2's SRAM clock
+                                                                          buffer
+I4   feed contacts 1.2 x 1.2 um   12.08 mV, 1.73%     10.61 mV, 1.52%     factor bank 3
+I5   I3 and I4                    19.83 mV, 2.83%     17.10 mV, 2.44%     bank 2's SRAM clock
+                                                                          buffer
+W5   sign-off ir                  19.83 mV, 2.83%     17.10 mV, 2.44%     bank 2's SRAM clock
+                                                                          buffer
+===  ===========================  ==================  ==================  ======================
+
+I5 gives sign-off's worst pins to within 0.01 mV and the factor banks' worst
+pin to 0.004 mV, so no other input differs. The gap is almost wholly the
+placement of the logic current (I3 against I2, +8.62 mV on VDD, +7.40 mV on
+VSS). Sign-off's worst pin on both nets is
+``clkbuf_sram_u_solver_u_factor_u_bank_2_u_ram``, a BUFx24 of 34.7 uW at the
+workload, at (141.16, 155.79) um::
+
+    2.8336 % (at most 3), 19.8 mV at clkbuf_sram_u_solver_u_factor_u_bank_2_u_ram (141.156, 155.79)
+    2.443 % (at most 3), 17.1 mV at clkbuf_sram_u_solver_u_factor_u_bank_2_u_ram (141.156, 156.06)
+
+The buffer stands at the west end of a row, against the bank's halo. Its
+rails are first tapped at x = 154.95 um, 13.8 um east, and are fed from that
+side only, so about 23 uA runs along the M2 rail over the whole length
+(sign-off's ``VDD.current.csv``). The area spread gives this cell 0.29 uW,
+a hundredth of its power, and the rail drop between taps that the grid
+design worked out (under 1 mV at 7 uA a tap) holds only for an even load.
+Bank 3's buffer (35.1 uW, 14.2 mV on VDD and 16.6 mV on VSS) sits the same
+way. Every pin over 2% (95 on VDD, 148 on VSS) lies on such a row end beside
+a factor bank with a clock buffer on it: the SRAM clock buffers of banks 2
+and 3, and on VSS also the tree buffer ``clkbuf_6_32__f_clk_regs`` (BUFx24,
+28.9 uW, 14.7 mV) beside bank 1, 8.8 um from its rail's first tap.
+
+The feed contact counts at the banks, whose current comes down the strap
+from the feeds. The shorter contact adds 0.89 mV on VDD and 0.93 mV on VSS
+at the factor banks (I4 against I1) and 0.03 mV and 0.02 mV at the clock
+buffer (I5 against I3). The logic's total power does nothing at the worst pin (I2
+against I1, under 0.01 mV), and W1's logic power (21.3 mW) against W5's
+(23.15 mW) is a change of 9% in a current that the banks do not carry.
+
+Against the specification's 3% a rail, sign-off's figures leave 0.17 points
+(1.2 mV) on VDD and 0.56 points (3.9 mV) on VSS. The factor banks alone
+reach 1.73% and 1.52% (I4), within the flow's aim of 2%; the SRAM clock
+buffers take the block over it.
+
+Not run: a change of the macro currents or of the resistances, since the two
+analyses set the same values; the flow's analysis with per-cell power on the
+placed database, where no workload activity exists; and any dynamic drop.
+The solver's own total power line reads 1.77e-01 W in I1 and 1.78e-01 W in
+I2, about 2 mW under the power that the script sets, and 1.81e-01 W in I3
+and in sign-off; the cause was not looked for, and the worst pin of I1 does
+not move with it (I2). Every figure rests on the SRAM's Liberty power and
+the specification's macro estimates, so all of them are estimates.

@@ -87,6 +87,13 @@ X9   W5's fix stage, as X8         fix      +5.9    0        +10.4  .         0 
 F5   X9, fill, extraction          finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
 W5   whole sign-off run from an    signoff  +5.9    0        +1.5   .         0       .        16,350 um2
      empty build/, SIGNOFF PASS
+I1   flow drop analysis on F5      final    .       .        .      .         .       .        .
+I2   I1, logic power 23.15 mW      final    .       .        .      .         .       .        .
+I3   I1, each cell's sign-off      final    .       .        .      .         .       .        .
+     power
+I4   I1, feed contacts 1.2 x 1.2   final    .       .        .      .         .       .        .
+     um
+I5   I3 and I4                     final    .       .        .      .         .       .        .
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -135,3 +142,9 @@ build/ at commit f696103 without a stop and with no input changed during
 the run. Their stage reports are the same files as those of P11 to F4, so
 their figures are those rows' (the whole sign-off run record); W5 gives
 the sign-off command's slack and hold figure.
+I1 to I5 are static drop analyses of F5's final database, I1 by
+``flow/ir.tcl`` unchanged and I2 to I5 by copies of it with one input, or
+two, changed towards sign-off's. Their
+drops (I1 1.60% VDD and 1.38% VSS, I5 2.83% and 2.44%, equal to W5's ir
+check) are in the record Power grid of one-cut stacks, section Drop of the
+flow and of sign-off.

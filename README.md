@@ -140,8 +140,12 @@ Open:
   takes 6 to 9 minutes of it.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
-  use is smaller than the grid design assumed; the difference between the
-  two analyses is not explained yet.
+  use is smaller than the grid design assumed. The difference lies in where
+  the logic current is put. The flow spreads it by cell area, while sign-off
+  gives each of the factor banks' SRAM clock buffers its own 35 uW, at row
+  ends that are fed from one side only. With sign-off's per-cell power and
+  feed contacts the flow's analysis gives sign-off's figures (runs I1 to I5,
+  record Power grid of one-cut stacks).
 
 ## Building and testing
 

@@ -76,8 +76,9 @@ Sign-off's ir check of run W5 gives 2.83% on VDD (19.83 mV) and 2.44% on VSS
 (17.10 mV), where the flow's analysis gave 1.60% and 1.38% on the placement
 of P9. The whole sign-off run writes no flow drop report, because only
 ``make place`` builds ``ir_place.rpt``. Run I1 is ``flow/ir.tcl`` unchanged
-on F5's final database, the one that W5 signed off, and gives 11.19 mV and
-9.68 mV, exactly P9's figures, so the stage does not account for the gap.
+on F5's final database, the one that W5 signed off, at 4 threads. It gives
+11.19 mV and 9.68 mV, exactly P9's figures, so the stage does not account
+for the gap.
 Both analyses run OpenROAD's PSM without Liberty and differ only in their
 inputs:
 
@@ -121,9 +122,9 @@ W5   sign-off ir                  19.83 mV, 2.83%     17.10 mV, 2.44%     bank 2
 ===  ===========================  ==================  ==================  ======================
 
 I5 gives sign-off's worst pins to within 0.01 mV and the factor banks' worst
-pin to 0.004 mV, so no other input differs. The gap is almost wholly the
-placement of the logic current (I3 against I2, +8.62 mV on VDD, +7.40 mV on
-VSS). Sign-off's worst pin on both nets is
+pin to 0.004 mV, so no other input differs. Almost the whole gap comes
+from where the logic current is put (I3 against I2, +8.62 mV on VDD and
++7.40 mV on VSS). Sign-off's worst pin on both nets is
 ``clkbuf_sram_u_solver_u_factor_u_bank_2_u_ram``, a BUFx24 of 34.7 uW at the
 workload, at (141.16, 155.79) um::
 
@@ -144,15 +145,15 @@ and 3, and on VSS also the tree buffer ``clkbuf_6_32__f_clk_regs`` (BUFx24,
 
 The feed contact counts at the banks, whose current comes down the strap
 from the feeds. The shorter contact adds 0.89 mV on VDD and 0.93 mV on VSS
-at the factor banks (I4 against I1) and 0.03 mV and 0.02 mV at the clock
-buffer (I5 against I3). The logic's total power does nothing at the worst pin (I2
-against I1, under 0.01 mV), and W1's logic power (21.3 mW) against W5's
-(23.15 mW) is a change of 9% in a current that the banks do not carry.
+at the factor banks (I4 against I1), and 0.03 mV and 0.02 mV at the clock
+buffer (I5 against I3). The logic's total power does nothing at the worst
+pin (I2 against I1, under 0.01 mV). W5's logic power is 9% above W1's
+(23.15 mW against 21.3 mW), in a current that the banks do not carry.
 
 Against the specification's 3% a rail, sign-off's figures leave 0.17 points
 (1.2 mV) on VDD and 0.56 points (3.9 mV) on VSS. The factor banks alone
-reach 1.73% and 1.52% (I4), within the flow's aim of 2%; the SRAM clock
-buffers take the block over it.
+reach 1.73% and 1.52% (I4), within the flow's aim of 2%, and the clock
+buffers at the banks' row ends take the block over it.
 
 Not run: a change of the macro currents or of the resistances, since the two
 analyses set the same values; the flow's analysis with per-cell power on the

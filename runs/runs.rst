@@ -71,7 +71,8 @@ X8   repair at 15 ps margins, the  fix      +5.9    0        +10.4  .         0 
 F4   X8, fill, extraction,         finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
      3 corners
 W3   whole sign-off run on F4      signoff  +5.9    0        +1.5   .         0       .        16,350 um2
-     (fails on stale pending rows)
+     (fails on stale pending
+     rows)
 W4   sign-off again in W3's build  signoff  +5.9    0        +1.5   .         0       .        16,350 um2
 H1   F4's SRAM hold checks with    final    .       .        +1.5   .         .       .        .
      sign-off's derates
@@ -89,10 +90,8 @@ W5   whole sign-off run from an    signoff  +5.9    0        +1.5   .         0 
      empty build/, SIGNOFF PASS
 I1   flow drop analysis on F5      final    .       .        .      .         .       .        .
 I2   I1, logic power 23.15 mW      final    .       .        .      .         .       .        .
-I3   I1, each cell's sign-off      final    .       .        .      .         .       .        .
-     power
-I4   I1, feed contacts 1.2 x 1.2   final    .       .        .      .         .       .        .
-     um
+I3   I1, sign-off's cell powers    final    .       .        .      .         .       .        .
+I4   I1, 1.2 x 1.2 um feeds        final    .       .        .      .         .       .        .
 I5   I3 and I4                     final    .       .        .      .         .       .        .
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 

@@ -143,7 +143,6 @@ their figures are those rows' (the whole sign-off run record); W5 gives
 the sign-off command's slack and hold figure.
 I1 to I5 are static drop analyses of F5's final database, I1 by
 ``flow/ir.tcl`` unchanged and I2 to I5 by copies of it with one input, or
-two, changed towards sign-off's. Their
-drops (I1 1.60% VDD and 1.38% VSS, I5 2.83% and 2.44%, equal to W5's ir
-check) are in the record Power grid of one-cut stacks, section Drop of the
-flow and of sign-off.
+two, changed towards sign-off's. Their drops (I1 1.60% VDD and 1.38% VSS,
+I5 2.83% and 2.44%, equal to W5's ir check) are in the record Power grid of
+one-cut stacks, section Drop of the flow and of sign-off.

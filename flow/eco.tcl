@@ -156,7 +156,11 @@ foreach inst $added {
 
 # first placement of the new cells
 # Each cell starts at the mean of the placed pins on its nets, a few passes over the
-# new cells, and is then put into the nearest room, inside its box.
+# new cells. The rooms then take cells, those nearest a room first, up to half of the
+# room's area with a site of padding on each cell, as the rooms were sized. The other
+# cells stay where their pins put them and are legalized into the whitespace round
+# them. In run E4 every cell went to its nearest room, the ring room took 473 cells and
+# most of its area, and the detailed route stalled at 812 markers, all in that room.
 set positions {}
 foreach pass {1 2 3 4 5 6} {
   foreach inst $added {
@@ -192,13 +196,22 @@ foreach pass {1 2 3 4 5 6} {
     }
   }
 }
-set room_of {}
+set room_fill 0.5
+set padding [expr {2 * [ord::microns_to_dbu 0.054]}]
+set capacity {}
+set used {}
+dict for {room area} $rooms {
+  lassign $area x1 y1 x2 y2
+  dict set capacity $room [expr {$room_fill * ($x2 - $x1) * double($y2 - $y1)}]
+  dict set used $room 0.0
+}
+set candidates {}
 foreach inst $added {
-  set master [$inst getMaster]
   if {[dict exists $positions $inst]} {
     lassign [dict get $positions $inst] x y
   } else {
     lassign [dict get $rooms capture] x y
+    dict set positions $inst [list $x $y]
   }
   set best ""
   set best_distance 0
@@ -212,13 +225,28 @@ foreach inst $added {
       set best_distance $distance
     }
   }
-  lassign [dict get $rooms $best] x1 y1 x2 y2
+  lappend candidates [list $inst $best $best_distance]
+}
+set core [$block getCoreArea]
+set room_of {}
+foreach candidate [lsort -integer -index 2 $candidates] {
+  lassign $candidate inst room distance
+  set master [$inst getMaster]
+  lassign [dict get $positions $inst] x y
+  set cell_area [expr {([$master getWidth] + $padding) * double([$master getHeight])}]
+  if {[dict get $used $room] + $cell_area <= [dict get $capacity $room]} {
+    dict set used $room [expr {[dict get $used $room] + $cell_area}]
+    lassign [dict get $rooms $room] x1 y1 x2 y2
+  } else {
+    set room outside
+    lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] x1 y1 x2 y2
+  }
   set x [expr {min(max($x - [$master getWidth] / 2, $x1), $x2 - [$master getWidth])}]
   set y [expr {min(max($y - [$master getHeight] / 2, $y1), $y2 - [$master getHeight])}]
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  dict lappend room_of $best $inst
+  dict lappend room_of $room $inst
 }
 dict for {room insts} $room_of {
   puts "room $room: [llength $insts] new cells"

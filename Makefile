@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 6
 export TMPDIR ?= /tmp
 
 .PHONY: all check vectors schedule bench mutants early floorplan-check signoff final-checks views eco-src eco-synth eco long clean
+.PHONY: formal-mutants formal-mutants-selftest
 
 all: place
 
@@ -63,6 +64,14 @@ final-checks: $(FLOW)/final.gds
 	scripts/finish_figures.sh $(FLOW)/reports || failed="$$failed figures"; \
 	if [ -n "$$failed" ]; then echo "final checks: failed:$$failed"; exit 1; fi; \
 	echo "final checks: pass"
+
+# formal checks of sign-off's surviving mutants against the RTL, and their self-test on
+# two mutants that the bench kills
+formal-mutants:
+	python3 tests/formal/mutant_equivalence.py
+
+formal-mutants-selftest:
+	python3 tests/formal/mutant_equivalence.py --selftest
 
 clean:
 	rm -rf build/*

@@ -135,3 +135,5 @@ build/ at commit f696103 without a stop and with no input changed during
 the run. Their stage reports are the same files as those of P11 to F4, so
 their figures are those rows' (the whole sign-off run record); W5 gives
 the sign-off command's slack and hold figure.
+Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
+row: their record is Surviving mutants.

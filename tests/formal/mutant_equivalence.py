@@ -21,11 +21,11 @@ CONTEXTS = {
 
 # mutant: context, induction depth, expected verdict
 MUTANTS = {
-    3: ("block", 16, "equivalent"),
+    3: ("block", 2, "equivalent"),
     24: ("scheduler", 16, "equivalent"),
-    29: ("solver", 16, "equivalent"),
-    111: ("block", 16, "equivalent"),
-    112: ("block", 16, "equivalent"),
+    29: ("solver", 2, "equivalent"),
+    111: ("block", 2, "equivalent"),
+    112: ("block", 2, "equivalent"),
     93: ("solver", 4, "differs"),
     105: ("scheduler", 4, "differs"),
 }
@@ -114,14 +114,16 @@ def prove(work, depth, limit):
     return "undecided", f"PDR undecided after {limit} s on {latches} latches"
 
 
-def check(number, build, limit):
-    context, depth, expected = MUTANTS[number]
+def check(number, build, limit, context=None, depth=None):
+    own, own_depth, expected = MUTANTS[number]
+    context = context or own
+    depth = depth or own_depth
     top, cut = CONTEXTS[context]
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     models = [os.path.join(ROOT, "models", name + ".sv") for name in design["macros"]]
 
-    work = os.path.join(build, str(number))
+    work = os.path.join(build, f"{number}-{context}")
     shutil.rmtree(work, ignore_errors=True)
     gate = os.path.join(work, "gate")
     os.makedirs(gate)
@@ -145,7 +147,10 @@ def main():
     parser.add_argument("--selftest", action="store_true",
                         help="the control mutants must each be found to differ")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "formal", "mutants"))
-    parser.add_argument("--limit", type=int, default=600, help="seconds for each prover call")
+    parser.add_argument("--depth", type=int, help="induction depth instead of the mutant's own")
+    parser.add_argument("--limit", type=int, default=300, help="seconds for each prover call")
+    parser.add_argument("--context", choices=sorted(CONTEXTS),
+                        help="check in this context instead of the mutant's own")
     args = parser.parse_args()
     for tool in ("yosys", "yosys-abc", "patch"):
         if shutil.which(tool) is None:
@@ -159,7 +164,7 @@ def main():
     failed = []
     for number in numbers:
         try:
-            verdict, expected = check(number, build, args.limit)
+            verdict, expected = check(number, build, args.limit, args.context, args.depth)
         except (RuntimeError, subprocess.SubprocessError, OSError) as error:
             print(f"mutant {number}: check did not run: {error}", flush=True)
             verdict, expected = "error", "equivalent"

@@ -124,8 +124,11 @@ Open:
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps
   every flop for the register-by-register comparison.
-- Five surviving mutants of the scheduler (3, 24, 29, 111) and the solver
-  (112) are taken as equivalent by reading; no test kills them.
+- Of the five surviving mutants, scheduler mutant 24 is proved equivalent
+  by a formal check against the RTL (run M1, runs/mutants.rst). Scheduler
+  mutants 3, 29 and 111 and solver mutant 112 are still equivalent by
+  reading only: their checks in the solver and block contexts were
+  undecided, and no test kills them.
 - The four-state simulation runs on the synthesized netlist, because
   Icarus 13 stops with an internal assertion on the RTL of the solver
   scheduler.

@@ -110,8 +110,31 @@ M3   PDR (sby, ``abc pdr``) on the solver with the         undecided at the 600 
      its settle is 0 whenever a row enters slot 0
 M4   ``mutant_equivalence.py 3 --context scheduler``,     3 differs in cycle 2, 111        108 s,
      the same for 111                                     differs in cycle 1               58 s
-M5   ``mutant_equivalence.py 29``, then 112, 3 and 111    see below
+M5   ``mutant_equivalence.py 29``, then 112, 3 and 111    each undecided, see below       321 s,
+                                                                                          342 s,
+                                                                                          326 s,
+                                                                                          320 s
 ===  ===================================================  ==============================  ========
+
+Run M5 ran each mutant in its own context at depth 2, then PDR for 300 s on
+what signal correspondence left:
+
+======  =========  ===================  ===========================
+mutant  context    latches after scorr  result
+======  =========  ===================  ===========================
+29      solver     1,716                undecided
+112     block      2,600                undecided
+3       block      2,600                undecided
+111     block      1,227                undecided
+29      scheduler  897                  undecided (120 s limit)
+======  =========  ===================  ===========================
+
+For 111 the expected outcome is a difference at the transform banks' pins,
+which the block check compares, but PDR found no trace in 300 s, since a
+copy map begins only after the solver's SEED phase of about 130 cycles. The
+last row is mutant 29 in the scheduler alone, where a solve_start with
+operations still in the pipeline would make it differ; it found no trace
+either.
 
 Run M2 shows the check failing on mutants that the bench kills: 105 sets
 lane_source to COPY instead of BACKSUB in a back-substitution issue (killed

@@ -19,15 +19,15 @@ CONTEXTS = {
                              "capture_store", "regressor_generator"] + DATAPATH),
 }
 
-# mutant: context, induction depth, expected verdict
+# mutant: context, induction depth
 MUTANTS = {
-    3: ("block", 2, "equivalent"),
-    24: ("scheduler", 16, "equivalent"),
-    29: ("solver", 2, "equivalent"),
-    111: ("block", 2, "equivalent"),
-    112: ("block", 2, "equivalent"),
-    93: ("solver", 4, "differs"),
-    105: ("scheduler", 4, "differs"),
+    3: ("block", 2),
+    24: ("scheduler", 16),
+    29: ("solver", 2),
+    111: ("block", 2),
+    112: ("block", 2),
+    93: ("solver", 4),
+    105: ("scheduler", 4),
 }
 SURVIVORS = [3, 24, 29, 111, 112]
 CONTROLS = [93, 105]
@@ -115,7 +115,7 @@ def prove(work, depth, limit):
 
 
 def check(number, build, limit, context=None, depth=None):
-    own, own_depth, expected = MUTANTS[number]
+    own, own_depth = MUTANTS[number]
     context = context or own
     depth = depth or own_depth
     top, cut = CONTEXTS[context]
@@ -138,7 +138,7 @@ def check(number, build, limit, context=None, depth=None):
     verdict, detail = prove(work, depth, limit)
     seconds = time.time() - start
     print(f"mutant {number} ({context} {top}): {verdict}, {detail}, {seconds:.0f} s", flush=True)
-    return verdict, expected
+    return verdict
 
 
 def main():
@@ -164,10 +164,10 @@ def main():
     failed = []
     for number in numbers:
         try:
-            verdict, expected = check(number, build, args.limit, args.context, args.depth)
+            verdict = check(number, build, args.limit, args.context, args.depth)
         except (RuntimeError, subprocess.SubprocessError, OSError) as error:
             print(f"mutant {number}: check did not run: {error}", flush=True)
-            verdict, expected = "error", "equivalent"
+            verdict = "error"
         wanted = "differs" if args.selftest else "equivalent"
         if verdict != wanted:
             failed.append(number)

@@ -12,20 +12,20 @@ and the check that was run on it.
 =======  ======================  ================================================  ========================================
 mutant   module, line            change in the RTL as Yosys reads it               verdict
 =======  ======================  ================================================  ========================================
-3        solver_scheduler, 327   the ``map_start`` condition stuck at 1 for         not decided: the scheduler alone differs
-                                 map_copy_mode only, so that map_copy_mode takes    (run M4), the block check is undecided
-                                 map_copy in every cycle without reset or abort     (run M5)
-24       solver_scheduler, 452   reset value of boundary_line[13].slot is 2'b10     proved equivalent, scheduler against
-                                 instead of 2'b00 (bit 1 of the memory write)       mutant, signal correspondence at depth
+3        solver_scheduler, 327   the ``map_start`` condition stuck at 1 for        not decided: the scheduler alone differs
+                                 map_copy_mode only, so that map_copy_mode takes   (run M4), the block check is undecided
+                                 map_copy in every cycle without reset or abort    (run M5)
+24       solver_scheduler, 452   reset value of boundary_line[13].slot is 2'b10    proved equivalent, scheduler against
+                                 instead of 2'b00 (bit 1 of the memory write)      mutant, signal correspondence at depth
                                                                                    16 (run M1)
-29       solver_scheduler, 274   ``enter && entry_slot == slot`` stuck at 0 for     not decided: undecided at the solver
-                                 pending[0] only, so that slot 0's pending count    (runs M3 and M5)
+29       solver_scheduler, 274   ``enter && entry_slot == slot`` stuck at 0 for    not decided: undecided at the solver
+                                 pending[0] only, so that slot 0's pending count   (runs M3 and M5)
                                  is not cleared when a row enters it
-111      solver_scheduler, 315   ``!map_copy_mode`` stuck at 1, so that             not decided: the scheduler alone differs
-                                 transform_read follows map_active in a copy        (run M4), the block check is undecided
+111      solver_scheduler, 315   ``!map_copy_mode`` stuck at 1, so that            not decided: the scheduler alone differs
+                                 transform_read follows map_active in a copy       (run M4), the block check is undecided
                                  as well                                           (run M5)
-112      solver, 583             ``phase == SOLVE`` stuck at 1 for every register   not decided: the block check is
-                                 of the row statistics (row_count, row_span,        undecided (run M5)
+112      solver, 583             ``phase == SOLVE`` stuck at 1 for every register  not decided: the block check is
+                                 of the row statistics (row_count, row_span,       undecided (run M5)
                                  row_fill, row_drain, first_seen, fill_counter,
                                  span_counter), which then count in every phase
 =======  ======================  ================================================  ========================================

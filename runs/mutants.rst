@@ -95,15 +95,19 @@ solver for 29):
 Runs
 ----
 
-All runs were made at this branch's commit through the machine's memory
-guard, at one thread each, beside a detailed-routing run of about 40 GB.
+M1 and M2 were run at commit a94e850 (the same command first gave 72 s,
+60 s and 8 s before the driver's last edit). M4 (at depth 16) and M5 (at
+depth 2) ran with the driver as it stood between commits f74604e and
+8e99eb6, whose checks are those of a94e850. Every run went through
+the machine's memory guard, one at a time and at one thread, beside a
+detailed-routing run of about 40 GB.
 
 ===  ===================================================  ==============================  ========
 run  command or check                                     result                          time
 ===  ===================================================  ==============================  ========
-M1   ``mutant_equivalence.py 24``                         equivalent, depth 16            72 s
-M2   ``mutant_equivalence.py --selftest``                 93 differs in cycle 2, 105      60 s,
-                                                          differs in cycle 2,             8 s
+M1   ``mutant_equivalence.py 24``                         equivalent, depth 16            75 s
+M2   ``mutant_equivalence.py --selftest``                 93 differs in cycle 2, 105      59 s,
+                                                          differs in cycle 2,             7 s
                                                           ``MUTANT SELFTEST PASS``
 M3   PDR (sby, ``abc pdr``) on the solver with the         undecided at the 600 s limit    600 s
      property that slot 0's count plus its issue less

@@ -146,3 +146,5 @@ I1 to I5 are static drop analyses of F5's final database, I1 by
 two, changed towards sign-off's. Their drops (I1 1.60% VDD and 1.38% VSS,
 I5 2.83% and 2.44%, equal to W5's ir check) are in the record Power grid of
 one-cut stacks, section Drop of the flow and of sign-off.
+Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
+row: their record is Surviving mutants.

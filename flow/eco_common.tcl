@@ -98,6 +98,88 @@ proc legalize {routed} {
   check_placement -verbose
 }
 
+# unchanged nets whose M1 or M2 wires or V1 or V2 vias pass over a new, moved or resized
+# cell
+# The router keeps such wires where they are. In run E5 it stalled at 662 markers,
+# most of them shorts and end-of-line keep-outs between the M2 wires of unchanged nets
+# and the new cells under them.
+proc crossing_nets {snapshot} {
+  set row_height [ord::microns_to_dbu 0.27]
+  set margin [ord::microns_to_dbu 0.054]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    dict lappend boxes $row [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+  }
+  set layers {M1 M2 V1 V2}
+  set found {}
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $path_itr begin $wire
+    set crossing 0
+    while {!$crossing && [$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+          if {$layer eq "M2"} {
+            set layer V2
+          } elseif {$layer eq "M1"} {
+            set layer V1
+          }
+        } else {
+          set layer [[$path_shape cget -layer] getName]
+        }
+        if {$layer ni $layers} {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+          if {![dict exists $boxes $row]} {
+            continue
+          }
+          foreach box [dict get $boxes $row] {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+              set crossing 1
+              break
+            }
+          }
+          if {$crossing} {
+            break
+          }
+        }
+        if {$crossing} {
+          break
+        }
+      }
+    }
+    if {$crossing} {
+      lappend found [$net getName]
+    }
+  }
+  puts "eco: [llength $found] routed nets pass over new, moved or resized cells"
+  return $found
+}
+
 # nets whose pins changed since a snapshot lose their wires and are routed again
 # A detailed route on a routed block can stop with DRT-1231 on a pin of a net that was
 # not touched (runs X2 to X4, in the router's 2nd iteration, on pins that pin access
@@ -115,6 +197,9 @@ proc route_changed {snapshot touched drc_file} {
         dict set touched [$net getName] 1
       }
     }
+  }
+  foreach name [crossing_nets $snapshot] {
+    dict set touched $name 1
   }
   set rerouted {}
   foreach name [dict keys $touched] {

@@ -24,8 +24,8 @@ global_route -start_incremental
 # The margins cover the nets that the repair creates, which it times on estimates until
 # they are routed, and stay under the frozen block's worst setup slack.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 2 -repair_tns 100
-repair_timing -hold -hold_margin 2
+repair_timing -setup -setup_margin 1 -repair_tns 100
+repair_timing -hold -hold_margin 1
 set repaired [timing_summary]
 legalize $routed
 

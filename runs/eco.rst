@@ -138,3 +138,73 @@ E2's instance report, which counts the cells added, resized and moved, is
 written after the route and was not written. Both legalizations hold every
 routed cell whose master is unchanged, so the script does not move frozen
 cells; resized cells may move.
+
+Rounds of the ECO
+-----------------
+
+The ECO now runs in two rounds with a database after each, so that a change
+to the second redoes only the second. ``flow/eco.tcl`` applies the patch,
+places the new cells, links the new flops into the scan chains, repairs on
+the frozen route's parasitics and estimates for the new nets, routes the
+changed nets and writes ``build/eco/route.odb``. ``flow/eco_fix.tcl``
+extracts that database in a session of its own, repairs what is left on the
+extracted parasitics, routes again where a cell changed or a marker is left,
+fills, and writes the final database and the instance report.
+``flow/eco_reports.tcl`` then writes the clock, SLVT and utilization reports
+of the final database in the finish stage's form, for the final checks.
+
+Both rounds time the SRAMs with the constraints' own derates only. The
+frozen stage scripts also ease the SRAMs' checks by 0.72 at the early
+corner, which hid 14 ps of hold at the SRAM data pins from the flow (run
+H1). ``flow/eco_common.tcl`` opens each ECO session without that derate,
+and ``flow/eco_extract.tcl`` sources the frozen extraction script unchanged
+and takes its summary again with the check's derate at 1.0, keeping the
+frozen script's summary beside it. The frozen stage scripts are not changed.
+
+The 28 new flops join the chain of the nearest chain flop on their own clock
+leaf, right after it. A new flop takes the scan input net of the next flop
+in the chain (or of the chain's scan output buffer), that flop takes the new
+flop's output, and the new flop's enable moves from the scan_en port's net
+to its neighbour's leaf of the enable tree. The chain description for the
+ECO database is ``build/eco/reports/scan_chains_eco.txt``. Hold on the new
+links is repaired with the rest, since the flow's timing leaves scan_en free
+and so times the shift paths on the core clock.
+
+Run E4: the ring room overfilled
+--------------------------------
+
+Run E4 is ``make build/eco/route.odb`` at commit e09023d (8 threads) on the
+signed-off database of run W5, with the machine to itself. Up to the route
+it repeated E2's patch (763 cells added, 253 removed, 290 into the capture
+room and 473 into the ring room). The scan links put 7 new flops on chain 0
+(911 flops) and 21 on chain 9 (925), each within 1.4 um of the flop it
+follows. On the frozen route's parasitics and estimates, without the early
+derate on SRAM checks, the patch left setup at -68.2 ps (SS) and hold at
++0.4 ps (FF). Repair inserted 3 slew buffers, resized 78 cells (60 of them
+threshold swaps) for 77 setup endpoints, ending at +5.6 ps, and inserted 3
+hold buffers for the SRAM data pins (worst after it +3.3 ps at
+``u_solver.u_factor.u_bank_0.u_ram/wdata_in[18]``). 1,411 nets lost their
+wires.
+
+The detailed route took 16.5 minutes and 42 GB for its 0th iteration, 14.8
+minutes for the 1st, and about 4 minutes for each later one, however few
+markers were left, since the router sweeps the whole die::
+
+    iteration     0      1      2      3      4      5      6
+    markers    5571   1316   1135    945    864    812    812
+
+The count stalled after the 5th iteration and the run was stopped in the
+7th. The 812 markers of the 5th iteration (``eco_drc.rpt-5.rpt``) were 384
+end-of-line keep-outs, 225 shorts, 94 end-of-line spacings, 62 metal
+spacings, 40 cut spacings and 7 cut shorts, on M2 (340), M3 (240) and M4
+(154), and every one lay in the ring room (170.9 to 179.6 um by 146.1 to
+153.6 um). The ring room is 65.3 um2 and was sized for 297 cells at about
+half its area (specification, section Late change). The script put every
+new cell into its nearest room, so the ring room took 473 cells, which with
+a site of padding each cover most of its area, and the router found no
+tracks for their pins.
+
+Fix: each room now takes new cells, those nearest it first, up to half of
+its area counted with the padding, and the others are placed at the mean of
+the pins on their nets and legalized into the whitespace round them, with
+every frozen cell held.

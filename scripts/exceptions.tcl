@@ -65,6 +65,16 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave
+# every gated register unclocked in shift and its crossings unseen. scan_en is freed
+# without an input delay, so that it starts no path of its own.
+foreach item $capture::held {
+  lassign $item command arguments
+  if {$command eq "set_case_analysis" && [lindex $arguments 0] == 1 && [get_full_name [lindex $arguments 1]] eq "scan_en"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 proc option {arguments name} {
   set index [lsearch -exact $arguments $name]
   return [expr {$index < 0 ? {} : [lindex $arguments [expr {$index + 1}]]}]

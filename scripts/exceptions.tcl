@@ -243,8 +243,6 @@ foreach item $capture::held {
   lappend exceptions [dict create text $text command $command check $check filter $filter reason $reason]
 }
 
-set timing_endpoints [sta::endpoint_count]
-
 # Path delays are read with every exception in place. The false paths are then unset, so
 # that the paths they remove can be searched.
 set results {}
@@ -425,7 +423,7 @@ foreach exception $exceptions {
   }
 }
 set totals [list "$mode: [llength $exceptions] path exceptions, [dict size $case_values] pins held by case analysis ([join [lmap {pin value} $case_values {string cat $pin = $value}] {, }])" \
-  "$mode: endpoints summed over the exceptions $total, distinct [dict size $distinct], timing endpoints of the mode $timing_endpoints"]
+  "$mode: endpoints summed over the exceptions $total, distinct [dict size $distinct]"]
 
 set channel [open $report_dir/$mode.rpt w]
 puts $channel [join [concat $totals $details] "\n"]

@@ -93,6 +93,12 @@ I2   I1, logic power 23.15 mW      final    .       .        .      .         . 
 I3   I1, sign-off's cell powers    final    .       .        .      .         .       .        .
 I4   I1, 1.2 x 1.2 um feeds        final    .       .        .      .         .       .        .
 I5   I3 and I4                     final    .       .        .      .         .       .        .
+T1   exceptions of F5, shift,      final    .       .        .      .         .       .        .
+     scan_en held (incomplete)
+T2   exceptions of F5, shift       final    .       .        .      .         .       .        .
+T3   exceptions of F5, func        final    .       .        .      .         .       .        .
+T4   T3 with a widened crossing,   final    .       .        .      .         .       .        .
+     fails as it must
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -148,3 +154,13 @@ I5 2.83% and 2.44%, equal to W5's ir check) are in the record Power grid of
 one-cut stacks, section Drop of the flow and of sign-off.
 Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
 row: their record is Surviving mutants.
+T1 to T4 run scripts/exceptions.tcl on F5's final database, one mode a
+session, and list what each timing exception covers (Timing exceptions of
+the frozen block). T2 and T3 pass the script's check, with 116 endpoints
+summed over the exceptions in func and 27,722 in shift, against sign-off's
+118 and 27,722. The reset exception of scan shift reaches 13,804 endpoints
+through the test bypass, which its written reason names only in
+parentheses, so it covers more than the reason says. T1 held scan_en at 1
+and missed the clock-gated registers. T4 read a scratch copy of the
+constraints with the ring_clk-to-clk bound widened and stopped on 4,067
+paths outside its reason.

@@ -99,19 +99,31 @@ narrow factor banks hang on one strap of each net, so fewer feeds leave them
 short: with four feeds a strap their drop is about 5%. The points are listed
 in ``signoff/dpd_reconf.sources.toml``.
 
-With those feeds the block's own static drop is 1.60% on VDD and 1.38% on
-VSS at placement (run P9, ``flow/ir.tcl``), against the 3% per rail that the
-specification gives the block, with the workload's power and the
-specification's macro estimates. The chip top's drop down to the feed points
-comes on top, since the drops add, and must be budgeted by the chip top.
+With those feeds the sign-off drop of the frozen block is 2.83% on VDD and
+2.44% on VSS (run W5), against the 3% per rail that the specification gives
+the block, with the workload's power and the specification's macro
+estimates. The worst pins are the factor banks' SRAM clock buffers at row
+ends fed from one side (the power-grid record). The flow's own analysis at
+placement gives 1.60% and 1.38% (run P9), because it spreads the logic
+current by cell area. The chip top's drop down to the feed points comes on
+top, since the drops add, and must be budgeted by the chip top.
+
+Late change
+-----------
+
+The ECO database keeps the frozen block's outline, pins, pin order and M8
+and M9 straps, which sign-off's frozen check holds, so the abstract's pins
+and the feed points are unchanged. The register map gains the CTRL gain
+shift field and the CLIP_COUNT register (interface specification, section
+Core registers), both reserved at RTL freeze. The ECO database's clock arrivals
+and sign-off drop are given with its sign-off run, which has not been made.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed database into
-``build/views/frozen/``. The ECO database is handed off with the same rules,
-run as ``make views VIEWS_DB=build/eco/final.odb VIEWS_NAME=eco``, which
-writes ``build/views/eco/``. The views are generated and never committed.
+``make views`` writes the views of the routed frozen database into
+``build/views/frozen/`` and those of the ECO database, with the same rules,
+into ``build/views/eco/``. The views are generated and never committed.
 
 Every view is written by OpenROAD from the database. The Liberty models and
 the SPEF are written in one session per corner, with only that corner's

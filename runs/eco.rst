@@ -208,3 +208,79 @@ Fix: each room now takes new cells, those nearest it first, up to half of
 its area counted with the padding, and the others are placed at the mean of
 the pins on their nets and legalized into the whitespace round them, with
 every frozen cell held.
+
+Run E5: crossing wires kept
+---------------------------
+
+Run E5 is ``make build/eco/route.odb`` at commit 5afa572 with
+the room fill (8 threads, beside side runs of a few GB each that a memory
+watch would have stopped first). The rooms took 290 cells (capture) and 273 (ring), and 200 cells were
+legalized outside them, largest move 7.4 um. The scan links then put 7 new
+flops on chain 0 and 21 on chain 7. Before repair the patch gave -68.2 ps of
+setup at SS and -21.4 ps of hold at FF, on a new scan link; repair ended at
++5.6 ps and +3.3 ps with 78 cells resized, 3 slew buffers and 7 hold
+buffers, and 1,441 nets were routed again.
+
+The router stopped in the 2nd iteration of its first attempt on a pin
+without an access point::
+
+    [ERROR DRT-1231] Pin u_solver.u_scheduler.ready_now\[0\]$_SDFF_PP0_/D does not have access point
+
+The script took that pin's net up as well and routed again. The second
+attempt ran all 64 iterations (0th 15.4 minutes, 1st 16.2, then seconds to
+a minute each) and stalled at 662 markers from its 12th iteration on::
+
+    iteration     0      1      2      3      4     5 ...  11   12 ... 63
+    markers    5516   1338   1200    762    709   691 ... 662  662 ... 662
+
+The 662 markers were 282 end-of-line keep-outs, 217 shorts, 71 end-of-line
+spacings, 41 metal spacings and 29 cut spacings, 465 of them on M2; 185 lay
+in the ring room, 112 in the capture room and 365 round the cells placed
+outside the rooms. The shorts at the new flop
+``u_registers.clip_count[10]`` are typical: M2 wires of unchanged nets
+(``_044125_``, ``_043837_``, ``_044146_``) run over the new cell, and the
+router, which keeps the wires of the nets that it was not given, never moved
+them. In E4 the same happened in the overfilled ring room.
+
+Fix: before the route, every unchanged net whose M1 or M2 wires or V1 or V2
+vias pass over a new, moved or resized cell (with a site of margin) loses its
+wires as well, keeping its guides. On the frozen database a test of the
+script with 4,494 cells taken as changed found 11,076 such nets in 24 s,
+about 2.5 a cell, so the ECO should route about 2,000 more nets than E5.
+The ECO configuration's goal of at most 1,800 nets routed again did not
+count the wires over the new cells. Its derivation now adds them, 2.5 a cell
+from that test for at most 800 cells, and the goal is at most 3,800.
+
+Run E6: the route closes, the timing does not
+---------------------------------------------
+
+Run E6 is ``make eco`` at commit e2e4dea (8 threads) on W5's database. The
+first round repeated E5 up to the route (the same rooms, scan links and
+repair), then took up 919 unchanged nets whose wires pass over the changed
+cells, 2,084 nets in all. The router closed in its 7th iteration, in 36
+minutes (0th iteration 16.3 minutes, 1st 14.0)::
+
+    iteration     0     1     2     3     4     5     6     7
+    markers    6950   415   281    48    18    13    13     0
+
+Extraction of that route in the repair round (``eco_fix_before.txt``)
+showed what the first round's repair could not see::
+
+    slow setup_wns_ps -877.6
+    slow setup_tns_ps -91402.6
+    fast hold_wns_ps 3.6
+
+The worst path runs from rst_n through the reset bypass and 12 new cells of
+the clip counter's logic, with slews of 120 to 250 ps on the new nets, to
+``u_registers.clip_count[9]``. The limits report gave 45 slew and 6
+capacitance misses, up to 775 ps at the inputs of new cells behind the
+capture read mux. The first round timed the new nets on wire-load models
+(EST-0027: no estimated parasitics), which know nothing of the distance
+between the 200 cells placed outside the rooms and their loads, so its
++5.6 ps was an estimate without wires.
+
+The repair round on the extracted parasitics inserted 113 slew buffers,
+resized 1,048 cells (743 of them threshold swaps), cloned 17 and ended at
++0.55 ps of setup on its estimates, short of its 1 ps margin
+(RSZ-0062), with no hold miss. 381 cells were legalized, 2,443 unchanged
+nets pass over changed cells, and 2,615 nets went to the route again.

@@ -89,7 +89,10 @@ max = 800
 
 # one net for each added cell, about 100 existing nets that gain or lose a pin (the
 # feedback bits, the register file's decode and read data, reset, clock and scan
-# leaves), and as many again for neighbours that the detailed router rips up
+# leaves), and as many again for neighbours that the detailed router rips up; and the
+# unchanged nets whose M1 or M2 wires pass over a new cell, which the router keeps in
+# place unless they are routed again too (runs E4 and E5), about 2.5 a cell on the
+# frozen block for at most 800 cells
 [[goal]]
 figure = "nets_rerouted"
-max = 1800
+max = 3800

@@ -112,14 +112,23 @@ Open:
   and 41.7 GB at 8 threads (runs X8 and X9), and the whole run W5 took 286
   minutes on this machine; nothing else that routes can share the machine
   with it.
-- The late change's ECO (runs/eco.rst): on the signed-off database the
-  patch is found, checked by simulation, placed into the rooms and repaired
-  on estimates (run E2: 763 cells added, 1,669 nets to route again, setup
-  from -68.2 to +10.4 ps), but its detailed route works over the whole die
-  with about 40 GB and 20 minutes an iteration (run E3: 5,112 violations
-  after the 0th) and was stopped beside the whole run W5, so its route,
-  repair on extracted parasitics and sign-off have not run;
-  dpd_reconf_eco is not signed off and release 1.0 is not made.
+- The late change's ECO database is not signed off, and release 1.0 is not
+  made (runs/eco.rst). The ECO now runs in two rounds with the constraints'
+  own SRAM derates, links the 28 new flops into chains 0 and 7, fills each
+  room to half its area, and takes up the unchanged wires that pass over new
+  cells. Its route closed to 0 markers in run E6 (E4 and E5 stalled at 812
+  and 662), but the first round's repair timed the new nets on wire-load
+  models, and extraction of its route showed -877.6 ps of setup at SS on the
+  clip counter's logic and 45 slew misses. The repair round on extracted
+  parasitics is the second round of E6; ECO_RESULT
+- The ECO configuration's goal for nets routed again was raised from 1,800
+  to 3,800 after runs E4 and E5 showed that the wires over the new cells
+  must be routed again, with the derivation in the configuration.
+- In scan shift the asynchronous-reset exceptions cover 13,806 endpoints
+  through the test bypass (run T2, runs/exceptions.rst), far more than their
+  written reason describes; narrowing them to the synchronizers' first
+  stages, or rewording the reason, changes the constraints and so every
+  stage of the frozen block, and has not been done.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps
@@ -163,10 +172,12 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It regenerates the test vectors and compares them with the committed ones,
-runs `signoff run signoff/dpd_reconf.toml --only lock,design,bench,mutants,coverage`,
-takes the flow through placement, runs `signoff run --early` on the placed
-database, and holds the placed design to the floorplan and scan targets
-with `scripts/check_floorplan.py`, whose self-test must fail on a bad input.
+runs `signoff run signoff/dpd_reconf.toml --only lock,design,bench,mutants,coverage`
+and, beside it, `signoff run signoff/dpd_reconf_eco.toml --only lock,design,bench`
+on the patched copy that `make eco-src` writes, takes the flow through
+placement, runs `signoff run --early` on the placed database, and holds the
+placed design to the floorplan and scan targets with
+`scripts/check_floorplan.py`, whose self-test must fail on a bad input.
 
 Other targets:
 
@@ -176,7 +187,10 @@ Other targets:
 | `make schedule` | the solver schedule model for one and two lanes |
 | `make cts groute route fix finish` | clock tree, global and detailed routing, post-route repair, fill, final database and GDS |
 | `make scan-shift`, `make xcheck` | the scan shift simulation and the four-state simulation, with `-selftest` targets that must fail |
-| `make signoff` | every stage to GDS, the whole sign-off run (`RECORD=1` adds `--record`), and the final checks: scan shift on the routed netlist, four-state simulation, clock, SLVT and utilization figures |
+| `make eco` | the late change on the frozen database: both rounds, fill, GDS, picture and the final reports of the ECO database in build/eco/ |
+| `make signoff` | every stage of both databases to GDS, the sign-off runs of dpd_reconf and dpd_reconf_eco side by side (`RECORD=1` adds `--record`), and the final checks of both: scan shift on each routed netlist with its chains, four-state simulation, clock, SLVT and utilization figures |
+| `make views` | the hand-off views of the frozen and the ECO database, in build/views/frozen and build/views/eco |
+| `make formal-mutants` | the formal checks of the surviving mutants, with a self-test that must fail |
 | `make figures-selftest` | the final figures' check must pass on a good copy of the reports and fail on each of three bad ones |
 
 Build results go to `build/`, which may be a link to a cache folder.

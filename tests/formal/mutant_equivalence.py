@@ -10,6 +10,7 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 PATCHES = os.path.join(ROOT, "tests", "formal", "mutants")
+PROPERTIES = os.path.join(ROOT, "tests", "formal", "properties.sv")
 
 DATAPATH = ["rotation_lane", "boundary_cell", "factor_store", "residual_slots"]
 CONTEXTS = {
@@ -19,18 +20,24 @@ CONTEXTS = {
                              "capture_store", "regressor_generator"] + DATAPATH),
 }
 
-# mutant: context, induction depth
+# mutant: context, induction depth, whether the original copy assumes the proved invariants
 MUTANTS = {
-    3: ("block", 2),
-    24: ("scheduler", 16),
-    29: ("solver", 2),
-    111: ("block", 2),
-    112: ("block", 2),
-    93: ("solver", 4),
-    105: ("scheduler", 4),
+    3: ("block", 2, True),
+    24: ("scheduler", 16, False),
+    29: ("scheduler", 1, True),
+    111: ("block", 2, True),
+    112: ("block", 2, True),
+    93: ("solver", 4, False),
+    105: ("scheduler", 4, False),
 }
 SURVIVORS = [3, 24, 29, 111, 112]
 CONTROLS = [93, 105]
+
+# the invariants of the property file are proved in the block, whose cuts are those of every other context
+INVARIANT_CONTEXT = "block"
+INVARIANT_DEPTH = 1
+# a mutant whose invariants the self-test requires to fail
+INVARIANT_CONTROL = 93
 
 
 def run(command, log, timeout, cwd):
@@ -44,24 +51,29 @@ def run(command, log, timeout, cwd):
     return text
 
 
-def read_design(top, cut, rtl, models):
+def read_design(top, cut, rtl, models, properties=None):
     lines = ["read_verilog -sv -lib " + " ".join(models)]
     boxes = " ".join(f"--blackboxed-module {name}" for name in cut)
-    lines.append(f"read_slang --top {top} --ignore-assertions {boxes} " + " ".join(rtl))
+    if properties is None:
+        lines.append(f"read_slang --top {top} --ignore-assertions {boxes} " + " ".join(rtl))
+    else:
+        define = "-D PROPERTIES_ASSUMED " if properties == "assumed" else ""
+        lines.append(f"read_slang --top {top} {define}{boxes} " + " ".join(rtl + [PROPERTIES]))
     lines.append(f"hierarchy -top {top}")
     # cut modules and macros become ports: their inputs are compared, their outputs shared
     boxes = [f"{top}/t:{name}" for name in cut + [os.path.basename(model)[:-3] for model in models]]
     lines.append("expose -evert " + " ".join(boxes))
-    lines.append("proc; opt_expr -mux_undef -mux_bool; opt_clean")
+    lines.append("proc; chformal -lower; opt_expr -mux_undef -mux_bool; opt_clean")
     lines.append("memory; opt_expr -mux_undef -mux_bool; opt_clean")
     lines.append("setundef -anyseq")
     return lines
 
 
-def build_miter(work, top, cut, gold_rtl, gate_rtl, models):
+def build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed):
     script = []
     for name, rtl in (("gold", gold_rtl), ("gate", gate_rtl)):
-        script += read_design(top, cut, rtl, models)
+        properties = "assumed" if assumed and name == "gold" else None
+        script += read_design(top, cut, rtl, models, properties)
         script += [f"rename {top} {name}", f"design -stash {name}"]
     script += [
         "design -copy-from gold -as gold gold",
@@ -89,23 +101,30 @@ def build_miter(work, top, cut, gold_rtl, gate_rtl, models):
     run(["yosys", "-q", "-l", "miter.log", "miter.ys"], "miter.out", 900, work)
 
 
-def aiger_header(path):
+def aiger_property(path):
+    # header M I L O A [B C], then one line for each latch, then outputs and bad states
     with open(path, "rb") as handle:
-        header = handle.readline().split()
-        fields = [int(value) for value in header[1:6]]
-        output = handle.readline().strip()
-    return fields, output
+        header = [int(value) for value in handle.readline().split()[1:]] + [0, 0]
+        _, _, latches, outputs, ands, bad, constraints = header[:7]
+        for _ in range(latches):
+            handle.readline()
+        literal = handle.readline().strip()
+    if outputs + bad != 1:
+        raise RuntimeError(f"reduced miter has {outputs + bad} properties")
+    return latches, ands, constraints, literal
 
 
-def prove(work, depth, limit):
-    text = run(["yosys-abc", "-c", f"read_aiger miter.aig; strash; print_stats; scorr -F {depth}; "
+def prove(work, depth, limit, constraints):
+    # the invariants assumed on the original copy are AIGER constraints, used by the induction
+    option = " -c" if constraints else ""
+    text = run(["yosys-abc", "-c", f"read_aiger miter.aig; strash; print_stats; scorr{option} -F {depth}; "
                 "print_stats; write_aiger reduced.aig"], "scorr.log", limit, work)
-    (_, inputs, latches, outputs, ands), output = aiger_header(os.path.join(work, "reduced.aig"))
-    if outputs != 1:
-        raise RuntimeError(f"reduced miter has {outputs} outputs")
-    if latches == 0 and ands == 0 and output == b"0":
+    if constraints and "Performing scorr with" not in text:
+        raise RuntimeError("the assumed invariants did not reach the miter as constraints")
+    latches, ands, kept, literal = aiger_property(os.path.join(work, "reduced.aig"))
+    if literal == b"0":
         return "equivalent", f"signal correspondence at depth {depth}"
-    text = run(["yosys-abc", "-c", f"read_aiger reduced.aig; pdr -T {limit}"], "pdr.log", limit + 60, work)
+    text = run(["yosys-abc", "-c", f"read_aiger reduced.aig; fold; pdr -T {limit}"], "pdr.log", limit + 60, work)
     if "Property proved" in text:
         return "equivalent", f"PDR after signal correspondence at depth {depth}, {latches} latches left"
     frame = re.search(r"was asserted in frame (\d+)", text)
@@ -114,8 +133,56 @@ def prove(work, depth, limit):
     return "undecided", f"PDR undecided after {limit} s on {latches} latches"
 
 
+def patched_copy(work, number):
+    gate = os.path.join(work, "gate")
+    os.makedirs(gate)
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(gate, "rtl"))
+    with open(os.path.join(PATCHES, f"{number}.patch")) as patch:
+        subprocess.run(["patch", "-s", "-p1", "-d", gate], stdin=patch, check=True)
+    return gate
+
+
+def prove_invariants(build, limit, number=None):
+    context = INVARIANT_CONTEXT
+    top, cut = CONTEXTS[context]
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    models = [os.path.join(ROOT, "models", name + ".sv") for name in design["macros"]]
+    work = os.path.join(build, "invariants" if number is None else f"invariants-{number}")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    source = ROOT if number is None else patched_copy(work, number)
+    rtl = [os.path.join(source, name) for name in design["files"]]
+    depth = INVARIANT_DEPTH
+
+    # k-induction from the all-zero state with every port dropped, so that only the assertions remain
+    script = [line for line in read_design(top, cut, rtl, models, "asserted") if not line.startswith("setundef")]
+    script += ["flatten", "delete -output o:*", "setundef -undriven -anyseq", "opt -full", "setundef -zero -init"]
+    with open(os.path.join(work, "invariants.sby"), "w") as handle:
+        handle.write(f"[options]\nmode prove\ndepth {depth}\ntimeout {limit}\n\n"
+                     "[engines]\nsmtbmc yices\n\n[script]\n" + "\n".join(script) + "\n")
+    start = time.time()
+    result = subprocess.run(["sby", "-f", "invariants.sby"], cwd=work, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, timeout=limit + 120)
+    with open(os.path.join(work, "sby.log"), "w") as handle:
+        handle.write(result.stdout)
+    seconds = time.time() - start
+    failed = sorted(set(re.findall(r"Assert failed in \S+ (\S+)", result.stdout)))
+    if "DONE (PASS" in result.stdout:
+        with open(os.path.join(work, "invariants", "model", "design.il")) as handle:
+            count = len(re.findall(r"^ *cell \$assert ", handle.read(), re.M))
+        verdict, detail = "proved", f"{count} assertions by induction at depth {depth}"
+    elif "DONE (FAIL" in result.stdout:
+        verdict, detail = "fails", "reachable failure of " + " ".join(failed)
+    else:
+        verdict, detail = "undecided", "not inductive: " + (" ".join(failed) or "no verdict, see sby.log")
+    design_name = "original" if number is None else f"mutant {number}"
+    print(f"invariants of the {design_name} ({context} {top}): {verdict}, {detail}, {seconds:.0f} s", flush=True)
+    return verdict
+
+
 def check(number, build, limit, context=None, depth=None):
-    own, own_depth = MUTANTS[number]
+    own, own_depth, assumed = MUTANTS[number]
     context = context or own
     depth = depth or own_depth
     top, cut = CONTEXTS[context]
@@ -125,17 +192,13 @@ def check(number, build, limit, context=None, depth=None):
 
     work = os.path.join(build, f"{number}-{context}")
     shutil.rmtree(work, ignore_errors=True)
-    gate = os.path.join(work, "gate")
-    os.makedirs(gate)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(gate, "rtl"))
-    with open(os.path.join(PATCHES, f"{number}.patch")) as patch:
-        subprocess.run(["patch", "-s", "-p1", "-d", gate], stdin=patch, check=True)
+    gate = patched_copy(work, number)
 
     gold_rtl = [os.path.join(ROOT, name) for name in design["files"]]
     gate_rtl = [os.path.join(gate, name) for name in design["files"]]
     start = time.time()
-    build_miter(work, top, cut, gold_rtl, gate_rtl, models)
-    verdict, detail = prove(work, depth, limit)
+    build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed)
+    verdict, detail = prove(work, depth, limit, assumed)
     seconds = time.time() - start
     print(f"mutant {number} ({context} {top}): {verdict}, {detail}, {seconds:.0f} s", flush=True)
     return verdict
@@ -151,8 +214,10 @@ def main():
     parser.add_argument("--limit", type=int, default=300, help="seconds for each prover call")
     parser.add_argument("--context", choices=sorted(CONTEXTS),
                         help="check in this context instead of the mutant's own")
+    parser.add_argument("--invariants", action="store_true",
+                        help="prove the invariants of the original design only")
     args = parser.parse_args()
-    for tool in ("yosys", "yosys-abc", "patch"):
+    for tool in ("yosys", "yosys-abc", "sby", "yosys-smtbmc", "yices-smt2", "patch"):
         if shutil.which(tool) is None:
             sys.exit(f"missing tool: {tool}")
     numbers = args.mutants or (CONTROLS if args.selftest else SURVIVORS)
@@ -161,8 +226,35 @@ def main():
         sys.exit(f"no patch or context for mutants {unknown}")
     build = os.path.abspath(args.build)
 
+    # the invariants are proved on the original, and must fail on a control mutant in the self-test
+    invariants = "not needed"
+    if args.invariants or args.selftest or any(MUTANTS[number][2] for number in numbers):
+        try:
+            invariants = prove_invariants(build, args.limit)
+        except (RuntimeError, subprocess.SubprocessError, OSError) as error:
+            print(f"invariants: check did not run: {error}", flush=True)
+            invariants = "error"
+    if args.invariants:
+        if invariants != "proved":
+            print("INVARIANTS FAIL")
+            sys.exit(1)
+        print("INVARIANTS PASS")
+        return
+
     failed = []
+    if args.selftest:
+        try:
+            control = prove_invariants(build, args.limit, INVARIANT_CONTROL)
+        except (RuntimeError, subprocess.SubprocessError, OSError) as error:
+            print(f"invariants of mutant {INVARIANT_CONTROL}: check did not run: {error}", flush=True)
+            control = "error"
+        if invariants != "proved" or control not in ("fails", "undecided"):
+            failed.append(f"invariants/{INVARIANT_CONTROL}")
     for number in numbers:
+        if MUTANTS[number][2] and invariants != "proved" and not args.selftest:
+            print(f"mutant {number}: not checked, the invariants that it assumes are not proved", flush=True)
+            failed.append(number)
+            continue
         try:
             verdict = check(number, build, args.limit, args.context, args.depth)
         except (RuntimeError, subprocess.SubprocessError, OSError) as error:

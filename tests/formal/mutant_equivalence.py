@@ -26,7 +26,7 @@ MUTANTS = {
     24: ("scheduler", 16, False),
     29: ("scheduler", 1, True),
     111: ("block", 2, True),
-    112: ("block", 2, True),
+    112: ("solver", 1, True),
     93: ("solver", 4, False),
     105: ("scheduler", 4, False),
 }
@@ -119,7 +119,8 @@ def prove(work, depth, limit, constraints):
     option = " -c" if constraints else ""
     text = run(["yosys-abc", "-c", f"read_aiger miter.aig; strash; print_stats; scorr{option} -F {depth}; "
                 "print_stats; write_aiger reduced.aig"], "scorr.log", limit, work)
-    if constraints and "Performing scorr with" not in text:
+    found = re.search(r"Performing scorr with (\d+) constraints", text)
+    if constraints and not found:
         raise RuntimeError("the assumed invariants did not reach the miter as constraints")
     latches, ands, kept, literal = aiger_property(os.path.join(work, "reduced.aig"))
     if literal == b"0":

@@ -91,5 +91,10 @@ formal-mutants:
 formal-mutants-selftest:
 	python3 tests/formal/mutant_equivalence.py --selftest
 
+# the invariants of the original design that the mutant checks assume
+.PHONY: formal-invariants
+formal-invariants:
+	python3 tests/formal/mutant_equivalence.py --invariants
+
 clean:
 	rm -rf build/*

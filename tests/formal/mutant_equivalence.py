@@ -122,7 +122,7 @@ def prove(work, depth, limit, constraints):
     found = re.search(r"Performing scorr with (\d+) constraints", text)
     if constraints and not found:
         raise RuntimeError("the assumed invariants did not reach the miter as constraints")
-    latches, ands, kept, literal = aiger_property(os.path.join(work, "reduced.aig"))
+    latches, _, _, literal = aiger_property(os.path.join(work, "reduced.aig"))
     if literal == b"0":
         return "equivalent", f"signal correspondence at depth {depth}"
     text = run(["yosys-abc", "-c", f"read_aiger reduced.aig; fold; pdr -T {limit}"], "pdr.log", limit + 60, work)
@@ -175,8 +175,10 @@ def prove_invariants(build, limit, number=None):
         verdict, detail = "proved", f"{count} assertions by induction at depth {depth}"
     elif "DONE (FAIL" in result.stdout:
         verdict, detail = "fails", "reachable failure of " + " ".join(failed)
+    elif failed:
+        verdict, detail = "undecided", "not inductive: " + " ".join(failed)
     else:
-        verdict, detail = "undecided", "not inductive: " + (" ".join(failed) or "no verdict, see sby.log")
+        raise RuntimeError("sby gave no verdict, see " + os.path.join(work, "sby.log"))
     design_name = "original" if number is None else f"mutant {number}"
     print(f"invariants of the {design_name} ({context} {top}): {verdict}, {detail}, {seconds:.0f} s", flush=True)
     return verdict

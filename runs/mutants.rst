@@ -194,7 +194,7 @@ M9   ``mutant_equivalence.py 3``                          equivalent, depth 2, u
                                                           invariants
 M10  ``mutant_equivalence.py 111``                        undecided, 815 latches left,    533 s
                                                           PDR at its 300 s limit
-M11  ``make formal-mutants-selftest``                    invariants of mutant 93 not     64 s
+M11  ``make formal-mutants-selftest``                     invariants of mutant 93 not     64 s
                                                           inductive, 93 and 105 differ
                                                           in cycle 2,
                                                           ``MUTANT SELFTEST PASS``

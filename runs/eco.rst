@@ -284,3 +284,64 @@ resized 1,048 cells (743 of them threshold swaps), cloned 17 and ended at
 +0.55 ps of setup on its estimates, short of its 1 ps margin
 (RSZ-0062), with no hold miss. 381 cells were legalized, 2,443 unchanged
 nets pass over changed cells, and 2,615 nets went to the route again.
+The route of the repair round closed in its 5th iteration (7,439, 273,
+128, 16, 6, 0 markers). The final extraction (``eco.rpt``) and the final
+reports in functional mode (``flow/eco_reports.tcl``, test_mode held at 0 as
+sign-off's functional mode holds it) gave:
+
+==========================  ==============  ==============  ================
+figure                      frozen (F5)     E6 flow         E6 func mode
+==========================  ==============  ==============  ================
+setup WNS at SS             +5.9 ps         -171.0 ps       -87.6 ps
+setup TNS at SS             0               -5,343.7 ps     not reported
+hold WNS at FF              +10.4 ps [1]_   +3.6 ps         +3.6 ps
+clk insertion at SS         346.4 ps        .               350.0 ps (FAIL)
+clk skew at SS              72.1 ps         .               73.4 ps
+clk insertion at TT, FF     278.9, 243.9    .               282.1, 246.8 ps
+SLVT share                  3.6%            .               4.2%
+utilization                 60.5%           .               60.7%
+cells added                 .               905             goal 28 to 800
+cells resized               .               514             .
+cells moved                 .               0               goal 800
+cells removed               .               253             .
+nets routed again           .               2,084 + 2,615   goal 3,800
+router markers              0               0               .
+==========================  ==============  ==============  ================
+
+.. [1] with the frozen scripts' early derate on SRAM checks; sign-off's
+   hold figure for the frozen block is +1.5 ps.
+
+The flow's figure times the reset bypass with test_mode free, so its worst
+path (rst_n through the bypass into ``u_registers.clip_count[10]``, under
+the functional reset bound of 1,111 ps) is one that sign-off's functional
+mode does not have and its shift mode bounds at 3,000 ps. In functional mode
+the worst path is -87.6 ps. The latest clock pin at SS is
+``u_capture.u_bank_4.u_ram/clk`` at 350.0 ps, 3.6 ps later than the frozen
+block's latest, which fails the 350 ps target by a fraction of a
+picosecond; the clock nets that pass over changed cells are routed again
+with the rest, which is the likely cause and was not traced. The new flops'
+clock pins arrive at 314.5 to 314.8 ps at SS, 249.8 to 250.1 ps at TT and
+215.6 to 215.9 ps at FF; ``eco_clock_pins.tsv`` matched only the two new
+flops whose names have no bus index (early_row and clip_increment), since
+the timer writes escaped names differently from the database, so the other
+26 are in ``finish_clock_sinks.tsv`` but not listed. The scan chains of the
+ECO database are chain 0 (911 flops), 3 (905), 7 (926), 11 (905) and 14
+(905), the others as frozen.
+
+Diagnosis. The 200 cells placed outside the rooms sit at the mean of their
+pins, which spreads the clip counter's logic across the block, and the
+first round repaired them on wire-load models. The repair round on
+extracted parasitics then worked on estimates for the 113 new buffers and
+1,048 resized cells and could not see the wires of the route that followed,
+so E6 ended 171 ps short. Three changes are justified for the next run: the
+first round times the new nets on placement estimates (estimate_parasitics
+-placement before the frozen SPEF is read, so that only the new nets keep
+estimates); the cells outside the rooms are placed beside the new cells that
+they drive rather than at the mean of every pin; and the repair round runs
+on extracted parasitics a second time after its route. The cells-added goal
+(905 against 800) follows from the 113 slew buffers and clones of the
+repair round and should fall with a compact placement.
+
+Not run on E6's database: ``signoff run signoff/dpd_reconf_eco.toml`` to
+its end, the ECO's final checks and its views (see the run table for what
+ran after this record was written).

@@ -99,6 +99,11 @@ T2   exceptions of F5, shift       final    .       .        .      .         . 
 T3   exceptions of F5, func        final    .       .        .      .         .       .        .
 T4   T3 with a widened crossing,   final    .       .        .      .         .       .        .
      fails as it must
+E4   ECO rounds on F5, every new   eco      +5.6    0        +3.3   .         812     .        .
+     cell in its room, stopped
+E5   rooms half full, stalled      eco      +5.6    0        +3.3   .         662     .        .
+E6   crossing wires routed         eco      -171.0  -5,344   +3.6   .         0       .        .
+     again, both rounds
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -152,7 +157,10 @@ I1 to I5 are static drop analyses of F5's final database, I1 by
 two, changed towards sign-off's. Their drops (I1 1.60% VDD and 1.38% VSS,
 I5 2.83% and 2.44%, equal to W5's ir check) are in the record Power grid of
 one-cut stacks, section Drop of the flow and of sign-off.
-Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
+E4 to E6 give the first round's slack and hold on estimates for the new
+nets and the router's final count, except E6, whose slack, hold and count
+are those of the final ECO database on extracted parasitics (Late change
+as an ECO, sections E4 to E6). Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
 row: their record is Surviving mutants.
 T1 to T4 run scripts/exceptions.tcl on F5's final database, one mode a
 session, and list what each timing exception covers (Timing exceptions of

@@ -17,8 +17,9 @@ commit f696103, run without a stop in 286 minutes, built every stage to
 GDS, ended **SIGNOFF PASS dpd_reconf: 28 passed**, and the project's final
 checks passed (runs/signoff-run.rst). Its stages gave the same reports as
 those of the earlier whole run W3 (F4 and the picture among them). Release
-1.0 has not been made, since the late change's ECO database is not routed
-and signed off.
+1.0 has not been made: the late change's ECO database is routed with no
+router marker (run E6, runs/eco.rst) but misses setup, so it is not signed
+off.
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -52,6 +53,19 @@ detail.
 | detailed route | 0 markers | 0 router markers after the repair's route of the whole block; sign-off routing and drc pass | X9, W5 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W5 |
 | line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W5 |
+
+The ECO database of run E6 (`make eco` at commit e2e4dea on W5's database,
+not signed off) against the same targets, from its final reports:
+
+| target | required | ECO database, run E6 |
+|---|---|---|
+| setup at SS, extracted | slack 0 | -87.6 ps in functional mode; -171.0 ps in the flow's view with test_mode free |
+| hold at FF, extracted | slack 0 | +3.6 ps, without the early derate on SRAM checks |
+| clock insertion delay, SS / TT / FF | 350 ps | 350.0 ps (fails by a fraction of a ps) / 282.1 ps / 246.8 ps |
+| clock skew, SS / TT / FF | 80 ps | 73.4 / 63.0 / 58.0 ps |
+| SLVT share | at most 32% | 4.2% |
+| detailed route | 0 markers | 0 router markers |
+| cells added / moved / nets routed again | at most 800 / 800 / 3,800 (ECO goals) | 905 / 0 / 2,084 and 2,615 in the two rounds |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -120,7 +134,12 @@ Open:
   and 662), but the first round's repair timed the new nets on wire-load
   models, and extraction of its route showed -877.6 ps of setup at SS on the
   clip counter's logic and 45 slew misses. The repair round on extracted
-  parasitics is the second round of E6; ECO_RESULT
+  parasitics is the second round of E6. It closed the route again but left
+  -171.0 ps of setup at SS in the flow's view (-87.6 ps in functional mode),
+  905 cells added against the goal of 800, and the latest SRAM clock pin at
+  350.0 ps, so the ECO database is not closed. The next run times the new
+  nets on placement estimates, places the cells outside the rooms beside
+  what they drive, and repairs a second time after the repair's route.
 - The ECO configuration's goal for nets routed again was raised from 1,800
   to 3,800 after runs E4 and E5 showed that the wires over the new cells
   must be routed again, with the derivation in the configuration.

@@ -104,6 +104,7 @@ set added {}
 set touched_nets {}
 set clock_pins {}
 set removed {}
+set kept_scan_pins 0
 set handle [open $patch_file]
 foreach line [split [read $handle] "\n"] {
   set fields [split $line " "]
@@ -120,6 +121,13 @@ foreach line [split [read $handle] "\n"] {
     }
     connect {
       lassign $fields - name pin net_name
+      # The patch moves every load of the registered read data to the gain stage,
+      # the scan inputs of the chain flops after those registers too, which broke
+      # chain 0 in run E6. Scan pins of frozen flops keep their nets.
+      if {$pin in {SI SE} && [dict exists $as_routed $name]} {
+        incr kept_scan_pins
+        continue
+      }
       set iterm [[$block findInst $name] findITerm $pin]
       set old [$iterm getNet]
       if {$old ne "NULL"} {
@@ -146,6 +154,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+puts "patch: $kept_scan_pins scan pins of frozen flops kept on their nets"
 
 # clock gates in SLVT, as the clock tree stage has them
 foreach inst $added {

@@ -345,3 +345,19 @@ repair round and should fall with a compact placement.
 Not run on E6's database: ``signoff run signoff/dpd_reconf_eco.toml`` to
 its end, the ECO's final checks and its views (see the run table for what
 ran after this record was written).
+
+Final checks on E6's database, run by hand with the commands of ``make
+final-checks-eco``: the four-state simulation of the patched copy's netlist
+passed (``XCHECK PASS``, 998 clk and 269 ring_clk cycles), the figures
+failed on the clock insertion at SS above, and the scan shift simulation
+stopped on chain 0::
+
+    scan flops 13706 in 16 chains, 13706 in the database
+    [ERROR DFT-0006] chain 0: after sample_data\[7\]$_SDFFE_PP0P_ the chain reaches 0 scan inputs
+
+The patch moves every load of the registered capture read data to the gain
+stage's output, and 32 of those loads are the scan inputs of the chain
+flops that follow the sample_data registers, so chain 0 leaves sample_data[7]
+for the new logic. Equivalence in functional mode does not see it. The
+script now keeps the scan pins of frozen flops on their own nets when it
+applies the patch; this change has not run.

@@ -137,7 +137,10 @@ Open:
   parasitics is the second round of E6. It closed the route again but left
   -171.0 ps of setup at SS in the flow's view (-87.6 ps in functional mode),
   905 cells added against the goal of 800, and the latest SRAM clock pin at
-  350.0 ps, so the ECO database is not closed. The next run times the new
+  350.0 ps, and its scan shift stopped on chain 0, whose scan input after
+  sample_data[7] the patch had moved to the gain stage, so the ECO database
+  is not closed. The script now keeps frozen flops' scan pins (not run).
+  The next run times the new
   nets on placement estimates, places the cells outside the rooms beside
   what they drive, and repairs a second time after the repair's route.
 - The ECO configuration's goal for nets routed again was raised from 1,800
@@ -169,8 +172,10 @@ Open:
 - CI (`.ci/run`) passed on clean clones in 1,077 s and 1,346 s (18 and 22
   minutes), each while a flow run shared the machine, and in 1,110 s (18.5
   minutes) at commit f1274cc with an empty HOME and the machine otherwise
-  idle; under load it goes over the 20 minutes aimed at, and synthesis
-  takes 6 to 9 minutes of it.
+  idle. With the patched copy's bench added it passed in 1,289 s (21.5
+  minutes) at commit 6445ed7, with an empty HOME, while the ECO's sign-off
+  run shared the machine; under load it goes over the 20 minutes aimed at,
+  and synthesis takes 6 to 9 minutes of it.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed. The difference lies in where

@@ -361,3 +361,22 @@ flops that follow the sample_data registers, so chain 0 leaves sample_data[7]
 for the new logic. Equivalence in functional mode does not see it. The
 script now keeps the scan pins of frozen flops on their own nets when it
 applies the patch; this change has not run.
+
+Sign-off run S6, ``signoff run signoff/dpd_reconf_eco.toml -j 4`` on E6's
+database at commit 6f610e7, started beside CI and stopped unfinished when
+the session ended (its checks still running then had not reported). Its
+finished checks::
+
+    PASS  frozen       7 of 7 items passed, 1475 s
+    PASS  grid         7 of 7 items passed, 1777 s
+    FAIL  lvs          6 of 7 items passed, 1848 s
+            fail opens: 1 of 121779 nets open: clknet_1_0_0_clk (clkbuf_2_0_0_clk/A on M1 at 103.447 69.354 um does not reach clkbuf_2_1_0_clk/A)
+    PASS  crossings    5 of 5 items passed, 2147 s
+
+The frozen check passed, so ports, pins, pin order, outline and the M8, V8
+and M9 straps are as frozen. The open is on a clock trunk net, one of the
+nets that the ECO routes again because its wires pass over changed cells,
+after the script took the trunk's non-default rule off for the incremental
+global route (run G6's GRT-0229). The router reported no marker and no
+unrouted net; the cause of the open in the GDS was not traced. Clock nets
+should keep their wires or their rule in the next run.

@@ -160,7 +160,9 @@ one-cut stacks, section Drop of the flow and of sign-off.
 E4 to E6 give the first round's slack and hold on estimates for the new
 nets and the router's final count, except E6, whose slack, hold and count
 are those of the final ECO database on extracted parasitics (Late change
-as an ECO, sections E4 to E6). Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
+as an ECO, sections E4 to E6). S6 is the sign-off command on E6's
+database, stopped unfinished with frozen, grid and crossings passed and
+lvs failed on one open clock net (the same record). Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
 row: their record is Surviving mutants.
 T1 to T4 run scripts/exceptions.tcl on F5's final database, one mode a
 session, and list what each timing exception covers (Timing exceptions of

@@ -373,6 +373,24 @@ finished checks::
             fail opens: 1 of 121779 nets open: clknet_1_0_0_clk (clkbuf_2_0_0_clk/A on M1 at 103.447 69.354 um does not reach clkbuf_2_1_0_clk/A)
     PASS  crossings    5 of 5 items passed, 2147 s
 
+Later in the same run::
+
+    FAIL  equiv        5 of 6 items passed, 2628 s
+            fail registers: 43 of 13706 registers' next states differ from the synthesised netlist: creg_rdata[0], creg_rdata[10], creg_rdata[11], creg_rdata[12], creg_rdata[13] and 38 more
+    PASS  bench        16 of 16 items passed, 2737 s
+    PASS  placement    4 of 4 items passed, 2746 s
+    PASS  coverage     3 of 3 items passed, 2746 s
+    PASS  power        4 of 4 items passed, 3114 s
+
+The registers that differ (``equiv/points.txt``) are the register file's
+read data creg_rdata, gain_shift and u_registers.clip_count, all behind the
+register file's address decode, so the patch that ``scripts/eco_netlist.py``
+found by random-vector simulation is not equal to the patched RTL there,
+although its two simulation seeds and the bench passed. The cause was not
+traced; the decode of the CTRL and CLIP_COUNT addresses is rarely hit by
+random vectors, and the patch check needs directed vectors for it or a
+formal comparison before the database is touched.
+
 The frozen check passed, so ports, pins, pin order, outline and the M8, V8
 and M9 straps are as frozen. The open is on a clock trunk net, one of the
 nets that the ECO routes again because its wires pass over changed cells,

@@ -140,9 +140,11 @@ Open:
   350.0 ps, and its scan shift stopped on chain 0, whose scan input after
   sample_data[7] the patch had moved to the gain stage, so the ECO database
   is not closed. The script now keeps frozen flops' scan pins (not run).
-  Sign-off run S6 on it passed frozen, grid and crossings and failed lvs
-  on one open clock trunk net that the ECO had routed again; it did not
-  finish. Its misses stand in signoff/pending.
+  Sign-off run S6 on it passed frozen, grid, crossings, bench, placement,
+  coverage and power, and failed lvs on one open clock trunk net that the
+  ECO had routed again and equiv on 43 registers behind the register
+  file's address decode (creg_rdata, gain_shift, clip_count), where the
+  patch found by simulation is not the patched RTL; it did not finish. Its misses stand in signoff/pending.
   The next run times the new
   nets on placement estimates, places the cells outside the rooms beside
   what they drive, and repairs a second time after the repair's route.

@@ -50,7 +50,7 @@ $(ECO)/src.done: $(ECO)/src.hash
 # benches redoes neither.
 ECO_KEEP := $(ECO_SRC)/build/flow/synth_keep/dpd_reconf.v
 hash_inputs_eco_keep = flow/eco_synth.tcl flow/settings.tcl $(ECO_SRC)/rtl/files.f $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/*.v)
-hash_inputs_eco_route = $(FLOW)/finish.hash $(ECO_KEEP) flow/eco.tcl flow/eco_common.tcl scripts/eco_netlist.py $(STAGE_COMMON)
+hash_inputs_eco_route = $(FLOW)/finish.hash $(ECO_KEEP) flow/eco.tcl flow/eco_common.tcl scripts/eco_netlist.py scripts/spef_subset.py $(STAGE_COMMON)
 hash_inputs_eco_fix = $(ECO)/route.hash flow/eco_fix.tcl flow/eco_extract.tcl flow/fix_extract.tcl flow/eco_common.tcl $(STAGE_COMMON)
 
 eco: $(ECO)/final.gds $(ECO)/reports/final.png $(ECO)/reports/finish.rpt eco-synth

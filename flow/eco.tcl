@@ -76,14 +76,17 @@ close $handle
 # functional patch
 # The read mux output keeps its driver, and every load of its buffer tree moves to the
 # gain stage's output. The script stops on any difference that its own simulation of
-# the patched database finds.
+# the patched database finds. Only the scan enable is held, as sign-off's equivalence
+# holds it: with the test mode held too, the patch of run E6 took the reset
+# synchronizer's register for the reset that the test mode bypasses, and sign-off
+# found 43 registers behind that reset different (run S6).
 set patch_file $eco_out/eco_patch.txt
 exec python3 scripts/eco_netlist.py \
   --database $dump \
   --netlist $eco_netlist \
   --liberty {*}[concat $slow_libs $macro_libs] \
   --cut sample_data:0=u_regressor.feedback_i sample_data:16=u_regressor.feedback_q \
-  --hold scan_en=0 test_mode=0 \
+  --hold scan_en=0 \
   --inserted scan_out* \
   --tie-high {*}$tie_high \
   --tie-low {*}$tie_low \
@@ -155,6 +158,8 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 puts "patch: $kept_scan_pins scan pins of frozen flops kept on their nets"
+# the patched netlist before placement, for a check of its function while the route runs
+write_db $eco_out/patched.odb
 
 # clock gates in SLVT, as the clock tree stage has them
 foreach inst $added {
@@ -170,6 +175,8 @@ foreach inst $added {
 # cells stay where their pins put them and are legalized into the whitespace round
 # them. In run E4 every cell went to its nearest room, the ring room took 473 cells and
 # most of its area, and the detailed route stalled at 812 markers, all in that room.
+# A room takes only cells whose pins put them within room_reach of it: in run E6 the
+# rooms took cells from as far as 150 um, and the new nets ended up to 190 um long.
 set positions {}
 foreach pass {1 2 3 4 5 6} {
   foreach inst $added {
@@ -206,6 +213,7 @@ foreach pass {1 2 3 4 5 6} {
   }
 }
 set room_fill 0.5
+set room_reach [ord::microns_to_dbu 25.0]
 set padding [expr {2 * [ord::microns_to_dbu 0.054]}]
 set capacity {}
 set used {}
@@ -243,7 +251,7 @@ foreach candidate [lsort -integer -index 2 $candidates] {
   set master [$inst getMaster]
   lassign [dict get $positions $inst] x y
   set cell_area [expr {([$master getWidth] + $padding) * double([$master getHeight])}]
-  if {[dict get $used $room] + $cell_area <= [dict get $capacity $room]} {
+  if {$distance <= $room_reach && [dict get $used $room] + $cell_area <= [dict get $capacity $room]} {
     dict set used $room [expr {[dict get $used $room] + $cell_area}]
     lassign [dict get $rooms $room] x1 y1 x2 y2
   } else {
@@ -265,6 +273,9 @@ dict for {room insts} $room_of {
 legalize $as_routed
 
 # new clock pins on the nearest leaf of their tree
+# A leaf that clocks an SRAM is taken only where no other leaf serves: the frozen
+# block's insertion delay is 346.4 ps at SS against 350 ps, and its latest pins are
+# the SRAMs' (run F5), so their leaves take no new load.
 foreach item $clock_pins {
   set inst [$block findInst [lindex $item 0]]
   set iterm [$inst findITerm [lindex $item 1]]
@@ -277,8 +288,15 @@ foreach item $clock_pins {
     if {$driver eq "NULL"} {
       continue
     }
+    set macro_leaf 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+        set macro_leaf 1
+      }
+    }
     set driver_box [[$driver getInst] getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])
+                        + $macro_leaf * [ord::microns_to_dbu 1000.0]}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -376,12 +394,33 @@ dict for {chain order} $chains {
 close $handle
 
 # repair on estimates, then one route of the patch and the repair together
-# The unchanged nets keep the frozen route's extracted parasitics and the new nets are
-# timed on estimates (EST-0027). The margins stay under the frozen block's own worst
-# slack, so that paths which the change does not reach are left as they are, and the
-# round on extracted parasitics after the route mends what the estimates missed.
+# The nets that the patch and the scan links changed, and the new ones, are timed on
+# placement estimates, every other net on the frozen route's extraction: the estimate
+# is made for every net and the frozen SPEF, less the changed nets, is read over it.
+# In run E6 the new nets had no parasitics at all (EST-0027, wire-load models), the
+# repair saw -68.2 ps and the extraction after the route -877.6 ps.
+# The margins stay under the frozen block's own worst slack, so that paths which the
+# change does not reach are left as they are, and the round on extracted parasitics
+# after the route mends what the estimates missed.
 # Extraction rewrites the wires that it reads (odb::orderWires), and a database routed
 # again after it diverged in run X1, so no extraction runs in this session.
+set handle [open $eco_out/changed_nets.txt w]
+puts $handle [join [dict keys $touched_nets] "\n"]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      puts $handle [$net getName]
+    }
+  }
+}
+close $handle
+exec python3 scripts/spef_subset.py $eco_spef $eco_out/changed_nets.txt $eco_out/kept.spef >@ stdout 2>@ stderr
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_out/kept.spef
+}
+file delete $eco_out/kept.spef
 set patched [timing_summary]
 puts "after the patch, before repair"
 puts [join $patched "\n"]

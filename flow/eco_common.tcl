@@ -5,7 +5,10 @@
 # their checks. Derates are not set per corner in one session, so the SRAMs take the
 # fast corner's early scale on their delays at both corners, and their checks keep no
 # early derate: sign-off times the 50 ps hold of the SRAM pins in full.
-proc eco_open {database spef} {
+# With estimate set, every net is estimated from the placement before the SPEF is read
+# over the estimates, so that nets which a repair makes or changes are timed on
+# estimates of their own wires rather than on wire-load models (EST-0027).
+proc eco_open {database spef {estimate 0}} {
   define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty -corner slow $lib
@@ -20,6 +23,9 @@ proc eco_open {database spef} {
   source $::platform/setRC.tcl
   set ::macro_cells [get_lib_cells [lmap name $::macro_masters {string cat */ $name}]]
   set_timing_derate -cell_delay -early 0.72 $::macro_cells
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -102,7 +108,9 @@ proc legalize {routed} {
 # cell
 # The router keeps such wires where they are. In run E5 it stalled at 662 markers,
 # most of them shorts and end-of-line keep-outs between the M2 wires of unchanged nets
-# and the new cells under them.
+# and the new cells under them. Clock nets keep their wires: routed again as crossing
+# nets in run E6, a trunk net lost its rule and sign-off found it open (run S6), and
+# the leaves' wires set the clock's arrivals.
 proc crossing_nets {snapshot} {
   set row_height [ord::microns_to_dbu 0.27]
   set margin [ord::microns_to_dbu 0.054]
@@ -123,7 +131,7 @@ proc crossing_nets {snapshot} {
   set path_shape [odb::new_dbWirePathShape]
   foreach net [$::block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
     $path_itr begin $wire

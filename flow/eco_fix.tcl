@@ -15,37 +15,72 @@ exec env FIX_DB=$eco_out/route.odb FIX_SPEF=$eco_out/route.spef FIX_SUMMARY=$rep
 set before [read_lines $reports/eco_fix_before.txt]
 puts [join $before "\n"]
 
-eco_open $eco_out/route.odb $eco_out/route.spef
+eco_open $eco_out/route.odb $eco_out/route.spef 1
 set route_violations [drc_count $reports/eco_drc.rpt]
 set routed [snapshot]
-global_route -start_incremental
 
-# repair
-# The margins cover the nets that the repair creates, which it times on estimates until
-# they are routed, and stay under the frozen block's worst setup slack.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 1 -repair_tns 100
-repair_timing -hold -hold_margin 1
-set repaired [timing_summary]
-legalize $routed
-
-# route again where cells changed or the route left violations
+# repair and route, at most two rounds
+# The margins cover the nets that the repair creates, which it times on placement
+# estimates until they are routed, and stay under the frozen block's worst setup slack.
+# A second round runs on the extraction of the first round's route where setup or hold
+# still fails there (run E6 ended at -171.0 ps after one round).
 set changed 0
-dict for {name entry} [snapshot] {
-  if {![dict exists $routed $name] || [dict get $routed $name] ne $entry} {
-    incr changed
-  }
-}
 set rerouted {}
-if {$changed > 0 || $route_violations > 0} {
-  set rerouted [route_changed $routed {} $reports/eco_fix_drc.rpt]
-  set violations [drc_count $reports/eco_fix_drc.rpt]
-} else {
-  puts "eco repair: no cell changed and the route is clean; no route"
-  global_route -end_incremental
-  set violations 0
+set violations 0
+set rounds {}
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  set before_round [snapshot]
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 1 -repair_tns 100
+  repair_timing -hold -hold_margin 1
+  set repaired [timing_summary]
+  legalize $before_round
+  set round_changed 0
+  dict for {name entry} [snapshot] {
+    if {![dict exists $before_round $name] || [dict get $before_round $name] ne $entry} {
+      incr round_changed
+    }
+  }
+  incr changed $round_changed
+  set drc_file $reports/eco_fix_drc.rpt
+  if {$round_changed > 0 || ($round == 1 && $route_violations > 0)} {
+    set rerouted [dict merge $rerouted [route_changed $before_round {} $drc_file]]
+    set violations [drc_count $drc_file]
+  } else {
+    puts "eco repair round $round: no cell changed and the route is clean; no route"
+    global_route -end_incremental
+    lappend rounds "round $round: no change"
+    break
+  }
+  lappend rounds "round $round: $round_changed cells changed, [dict size $rerouted] nets routed in all, $violations markers"
+  if {$round == 2 || $violations > 0} {
+    break
+  }
+  # extraction of this round's route, in a session of its own
+  write_db $eco_out/fix_round.odb
+  exec env FIX_DB=$eco_out/fix_round.odb FIX_SPEF=$eco_out/fix_round.spef FIX_SUMMARY=$reports/eco_fix_round.txt \
+    openroad -exit -no_init flow/eco_extract.tcl > $eco_out/logs/eco_extract_round.log 2>@1
+  set extracted [read_lines $reports/eco_fix_round.txt]
+  puts "eco repair round $round, extracted"
+  puts [join $extracted "\n"]
+  set failing 0
+  foreach line $extracted {
+    if {[regexp {^(slow|fast) (setup|hold)_wns_ps (\S+)$} $line -> corner check value] && $value < 0} {
+      set failing 1
+    }
+  }
+  if {!$failing} {
+    file delete $eco_out/fix_round.odb $eco_out/fix_round.spef
+    break
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $eco_out/fix_round.spef
+  }
+  file delete $eco_out/fix_round.odb $eco_out/fix_round.spef
 }
 set unrouted [unrouted_count]
+puts [join $rounds "\n"]
 
 # instances added, resized, moved and removed against the frozen database
 set frozen [read_cells $eco_out/frozen_cells.txt]
@@ -122,6 +157,9 @@ dict for {kind count} $kinds {
   puts $report "cells_$kind $count"
 }
 puts $report "repair_changed_cells $changed"
+foreach line $rounds {
+  puts $report "repair_$line"
+}
 puts $report "nets_routed_eco $rerouted_before"
 puts $report "nets_routed_repair [dict size $rerouted]"
 puts $report "route_violations $route_violations"

@@ -54,6 +54,11 @@ foreach line [split [read $handle] "\n"] {
   }
   set pin [lindex $fields 2]
   set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  # the timer names instances without escapes, the database with its bus brackets
+  # escaped (run E6 matched only the 2 of 28 new flops without brackets)
+  if {[string first "\\" $inst] < 0} {
+    set inst [string map {\[ \\[ \] \\]} $inst]
+  }
   if {$inst ne "" && [[ord::get_db_block] findInst $inst] ne "NULL" && ![dict exists $frozen $inst]} {
     puts $listing $line
     incr new_pins

@@ -14,6 +14,18 @@ sys.setrecursionlimit(100000)
 # New registers stay at 1/2 throughout. A read of one 16-bit address then comes up
 # about 40 times in the sparse segment.
 SEGMENTS = ((4096, 1, "and"), (16384, 3, "and"), (16384, 3, "or"))
+# Matching starts on the vectors of seed 1. The patched database is then checked
+# against the new netlist on each check seed. Where a seed finds a difference, the
+# vectors on which it differs join the signatures (as in simulation-based sweeping, a
+# counterexample separates the nets that it tells apart), that seed is spent, and the
+# patch is built again. The patch stands only when every check seed that has not been
+# spent passes, and at least MIN_CLEAN_SEEDS of them. Seeds 2 and 3 alone passed the
+# patch of run E6 and of the first build after it; seed 4 found four registers
+# different, behind a decode net that differed from its match on one vector of 36,864.
+CHECK_SEEDS = tuple(range(2, 18))
+MIN_CLEAN_SEEDS = 8
+# at most this many differing vectors of a seed join the signatures
+COUNTEREXAMPLES = 64
 # A net with fewer ones or zeros than this is too rare to be matched by signature and
 # is rebuilt from its fan-in instead.
 RARE_BITS = 48
@@ -405,20 +417,25 @@ def plain(name):
 # simulation
 
 class Simulation:
-    def __init__(self, netlist, cells, seed, fixed, fair=()):
+    def __init__(self, netlist, cells, seed, fixed, fair=(), columns=()):
         self.netlist = netlist
         self.cells = cells
         self.seed = seed
         self.fixed = fixed
         self.fair = fair
-        self.width = sum(size for size, _, _ in SEGMENTS)
+        self.seeds = tuple(seed) if isinstance(seed, (tuple, list)) else (seed,)
+        # further vectors: (seed, bit positions) taken from that seed's vectors
+        self.columns = tuple(columns)
+        self.width = sum(size for size, _, _ in SEGMENTS) * len(self.seeds) + \
+            sum(len(bits) for _, bits in self.columns)
         self.mask = (1 << self.width) - 1
         self.values = {}
         self.state = {}
         self.run()
 
-    def random_value(self, key, fair=False):
-        generator = random.Random(f"{self.seed}:{key}")
+    @staticmethod
+    def seed_value(seed, key, fair):
+        generator = random.Random(f"{seed}:{key}")
         value = 0
         shift = 0
         for size, draws, combine in SEGMENTS:
@@ -429,6 +446,20 @@ class Simulation:
                     bits = bits & other if combine == "and" else bits | other
             value |= bits << shift
             shift += size
+        return value
+
+    def random_value(self, key, fair=False):
+        value = 0
+        shift = 0
+        size = sum(size for size, _, _ in SEGMENTS)
+        for seed in self.seeds:
+            value |= self.seed_value(seed, key, fair) << shift
+            shift += size
+        for seed, bits in self.columns:
+            full = self.seed_value(seed, key, fair)
+            for bit in bits:
+                value |= ((full >> bit) & 1) << shift
+                shift += 1
         return value
 
     def run(self):
@@ -620,7 +651,8 @@ class Patch:
             if net in ("<0>", "<1>") or net not in netlist.driver:
                 continue
             ones = bin(value).count("1")
-            if ones < RARE_BITS or simulation.width - ones < RARE_BITS:
+            rare = RARE_BITS * len(simulation.seeds)
+            if ones < rare or simulation.width - ones < rare:
                 continue
             driver = netlist.driver[net]
             if driver[0] not in ("<port>", "<const>"):
@@ -674,6 +706,11 @@ class Patch:
         model = self.cells[cell]
         if model.kind == "flop":
             self.add_flop(instance)
+            return self.memo[net]
+        # A buffer of synthesis is left out: its load takes the buffer's input, and
+        # the repair buffers what the layout needs.
+        if is_buffer(model) and pins.get(model.inputs[0]) is not None:
+            self.memo[net] = self.realize(pins[model.inputs[0]], load)
             return self.memo[net]
         if model.kind != "logic":
             fail(f"{net} is driven by {cell} {instance}, which has no match in the database")
@@ -980,7 +1017,7 @@ class Patch:
 
         # registers whose next state still differs get the new fan-in of D
         patched = self.patched_netlist()
-        middle = Simulation(patched, self.cells, 1, fixed, self.fair)
+        middle = Simulation(patched, self.cells, self.seeds, fixed, self.fair, self.columns)
         self.match_index(patched, middle)
         middle_next = middle.next_states()
         new_next = new.next_states()
@@ -1068,11 +1105,13 @@ def compare(patched, synthesis, cells, seed, fixed, fair, inserted):
     left_next = left.next_states()
     right_next = right.next_states()
     failures = []
+    differing = 0
     for name in sorted(set(left_next) | set(right_next)):
         if name not in left_next or name not in right_next:
             failures.append(f"register {name} only in the {'new netlist' if name in right_next else 'database'}")
         elif left_next[name] != right_next[name]:
             failures.append(f"register {name} differs")
+            differing |= left_next[name] ^ right_next[name]
     right_ports = {plain(name): port for name, port in synthesis.ports.items()}
     for name, (direction, net) in patched.ports.items():
         if direction != "output" or any(fnmatch.fnmatch(plain(name), pattern) for pattern in inserted):
@@ -1082,7 +1121,9 @@ def compare(patched, synthesis, cells, seed, fixed, fair, inserted):
             failures.append(f"output {name} not in the new netlist")
         elif left.values.get(net, 0) != right.values.get(other[1], 0):
             failures.append(f"output {name} differs")
-    return len(left_next), failures
+            differing |= left.values.get(net, 0) ^ right.values.get(other[1], 0)
+    bits = [bit for bit in range(left.width) if (differing >> bit) & 1]
+    return len(left_next), failures, bits
 
 
 def main():
@@ -1115,22 +1156,42 @@ def main():
     flops = {plain(name) for name, (cell, _) in database.instances.items() if cells[cell].kind == "flop"}
     fair = {plain(name) for name, (cell, _) in synthesis.instances.items()
             if cells[cell].kind == "flop" and plain(name) not in flops}
-    old = Simulation(database, cells, 1, fixed, fair)
-    new = Simulation(synthesis, cells, 1, fixed, fair)
-    patch = Patch(database, synthesis, cells, args)
-    patch.fair = fair
-    patch.build(old, new, fixed)
-    print("\n".join(patch.cut_report))
-    print("\n".join(patch.report))
-
-    # Matching used the vectors of seed 1, so the check runs on others.
-    for seed in (2, 3):
-        count, failures = compare(patch.patched, synthesis, cells, seed, fixed, fair, args.inserted)
-        if failures:
-            print("\n".join(failures[:40]), file=sys.stderr)
-            fail(f"patched database differs from the new netlist at {len(failures)} points (seed {seed})")
-        print(f"check, seed {seed}: {count} registers and every output equal"
-              f"{' but ' + ' '.join(args.inserted) if args.inserted else ''}")
+    columns = []
+    spent = []
+    while True:
+        print(f"matching on the vectors of seed 1 and {sum(len(bits) for _, bits in columns)} "
+              f"counterexample vectors of seeds {' '.join(str(seed) for seed, _ in columns) or 'none'}")
+        old = Simulation(database, cells, 1, fixed, fair, columns)
+        new = Simulation(synthesis, cells, 1, fixed, fair, columns)
+        patch = Patch(database, synthesis, cells, args)
+        patch.fair = fair
+        patch.seeds = (1,)
+        patch.columns = tuple(columns)
+        patch.build(old, new, fixed)
+        print("\n".join(patch.cut_report))
+        print("\n".join(patch.report))
+        clean = [seed for seed in CHECK_SEEDS if seed not in spent]
+        failed = None
+        for seed in clean:
+            count, failures, bits = compare(patch.patched, synthesis, cells, seed, fixed, fair, args.inserted)
+            if failures:
+                print("\n".join(failures[:40]))
+                print(f"check, seed {seed}: patched database differs from the new netlist at {len(failures)} "
+                      f"points, on {len(bits)} vectors")
+                failed = (seed, bits[:COUNTEREXAMPLES])
+                break
+            print(f"check, seed {seed}: {count} registers and every output equal"
+                  f"{' but ' + ' '.join(args.inserted) if args.inserted else ''}")
+        if failed is None:
+            break
+        if not failed[1]:
+            fail(f"seed {failed[0]} finds a difference on no vector")
+        columns.append(failed)
+        spent.append(failed[0])
+        if len(CHECK_SEEDS) - len(spent) < MIN_CLEAN_SEEDS:
+            fail(f"seeds {' '.join(map(str, spent))} each found a difference; "
+                 f"fewer than {MIN_CLEAN_SEEDS} check seeds are left")
+    print(f"patch checked on {len(clean)} seeds whose vectors matching did not use")
     patch.write(args.out)
 
 

@@ -92,16 +92,6 @@ exec python3 scripts/eco_netlist.py \
   --tie-low {*}$tie_low \
   --out $patch_file >@ stdout 2>@ stderr
 
-# The incremental global route stopped with an edge usage underflow (GRT-0229) in the
-# global route stage of run G6, with the tree's trunk rule on. The clock nets keep
-# their wires, so their rule is taken off before it.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-global_route -start_incremental
-
 # apply the patch
 set added {}
 set touched_nets {}

@@ -226,6 +226,30 @@ proc route_changed {snapshot touched drc_file} {
     dict set rerouted $name 1
   }
   puts "eco: [dict size $rerouted] nets to route again"
+
+  # incremental global route of the nets to route again
+  # The repair runs before the incremental global route starts: with placement
+  # estimates on and the incremental route open, the repair stopped on GRT-0703 in
+  # run E7. The router routes the nets whose pins change while it is open, so one pin
+  # of each such net is taken off and put back. The incremental global route stopped
+  # with an edge usage underflow (GRT-0229) in the global route stage of run G6, with
+  # the tree's trunk rule on; the clock nets keep their wires, so their rule is taken
+  # off first.
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_route -start_incremental
+  foreach name [dict keys $rerouted] {
+    set net [$::block findNet $name]
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 0} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
   global_route -end_incremental
   if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
     write_db $::eco_out/eco_groute.odb

@@ -29,7 +29,6 @@ set rerouted {}
 set violations 0
 set rounds {}
 for {set round 1} {$round <= 2} {incr round} {
-  global_route -start_incremental
   set before_round [snapshot]
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 1 -repair_tns 100
@@ -49,7 +48,6 @@ for {set round 1} {$round <= 2} {incr round} {
     set violations [drc_count $drc_file]
   } else {
     puts "eco repair round $round: no cell changed and the route is clean; no route"
-    global_route -end_incremental
     lappend rounds "round $round: no change"
     break
   }

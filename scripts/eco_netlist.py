@@ -9,11 +9,18 @@ from collections import defaultdict
 
 sys.setrecursionlimit(100000)
 
-# Each simulation runs three segments of vectors, with ones at every cut point at a
-# rate of 1/2, 1/8 and 7/8, so that wide decodes and comparisons are exercised too.
-# New registers stay at 1/2 throughout. A read of one 16-bit address then comes up
-# about 40 times in the sparse segment.
-SEGMENTS = ((4096, 1, "and"), (16384, 3, "and"), (16384, 3, "or"))
+# Each simulation runs segments of vectors with ones at every cut point at a rate of
+# 1/2, 1/8, 7/8, 1/64, 63/64 and 1/512, so that wide decodes and comparisons are
+# exercised too. A read of one 16-bit address comes up about 40 times in the 1/8
+# segment. The sparsest segments were added after
+# sign-off's equivalence check differed from a patch that three segments had passed,
+# on vectors with four or five ones among about 300 inputs.
+SEGMENTS = ((4096, 1, "and"), (16384, 3, "and"), (16384, 3, "or"),
+            (8192, 6, "and"), (8192, 6, "or"), (4096, 9, "and"))
+# A net with fewer ones or zeros than this is too rare to be matched by signature and
+# is rebuilt from its fan-in instead.
+RARE_BITS = 48
+
 # Matching starts on the vectors of seed 1. The patched database is then checked
 # against the new netlist on each check seed. Where a seed finds a difference, the
 # vectors on which it differs join the signatures (as in simulation-based sweeping, a
@@ -26,9 +33,6 @@ CHECK_SEEDS = tuple(range(2, 18))
 MIN_CLEAN_SEEDS = 8
 # at most this many differing vectors of a seed join the signatures
 COUNTEREXAMPLES = 64
-# A net with fewer ones or zeros than this is too rare to be matched by signature and
-# is rebuilt from its fan-in instead.
-RARE_BITS = 48
 
 
 def fail(message):
@@ -580,6 +584,61 @@ class Simulation:
         return result
 
 
+# supports
+
+SUPPORT_BITS = 8192
+
+
+def leaf_mask(name):
+    generator = random.Random(f"leaf:{name}")
+    return (1 << generator.randrange(SUPPORT_BITS)) | (1 << generator.randrange(SUPPORT_BITS))
+
+
+def support_masks(netlist, cells):
+    """For each net, the union of its leaves (registers, ports, macro and latch
+    outputs) as a bit mask, two bits a leaf."""
+    masks = {}
+    for net in list(netlist.driver):
+        if net in masks:
+            continue
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in masks:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None or driver[0] == "<const>":
+                masks[current] = 0
+                stack.pop()
+                continue
+            if driver[0] == "<port>":
+                masks[current] = leaf_mask(f"port:{plain(driver[1])}")
+                stack.pop()
+                continue
+            cell, pins = netlist.instances[driver[0]]
+            model = cells[cell]
+            if model.kind in ("flop", "latch"):
+                masks[current] = leaf_mask(f"register:{plain(driver[0])}")
+                stack.pop()
+                continue
+            if model.kind in ("macro", "tie"):
+                masks[current] = leaf_mask(f"{model.kind}:{plain(driver[0])}/{driver[1]}") if model.kind == "macro" else 0
+                stack.pop()
+                continue
+            inputs = [pins[pin] for pin in model.inputs if pins.get(pin) is not None]
+            pending = [item for item in inputs if item not in masks]
+            if pending:
+                stack.extend(pending)
+                continue
+            mask = 0
+            for item in inputs:
+                mask |= masks[item]
+            masks[current] = mask
+            stack.pop()
+    return masks
+
+
 # the patch
 
 def is_buffer(model):
@@ -663,6 +722,7 @@ class Patch:
             if value not in index or rank < index[value][0]:
                 index[value] = (rank, net)
         self.index = {value: net for value, (_, net) in index.items()}
+        self.index_support = support_masks(netlist, self.cells)
         self.mask = mask
 
     def tie(self, value, load):
@@ -730,8 +790,14 @@ class Patch:
 
     def may_match(self, net, database_net):
         """A net that new registers reach is matched only to a new net, since a rare
-        difference, such as a read of a new register, may be missed by the vectors."""
-        return net not in self.tainted or database_net in self.new_net_set
+        difference, such as a read of a new register, may be missed by the vectors.
+        A match must also have the same registers, ports and macro outputs in its
+        fan-in: the patch of run E7 matched a net of the early-row compare to one that
+        reads the register address too, equal on every vector and different in
+        sign-off's equivalence check."""
+        if net in self.tainted and database_net not in self.new_net_set:
+            return False
+        return self.new_support.get(net, 0) == self.index_support.get(database_net, -1)
 
     def taint(self, feedback_nets):
         """Nets of the new netlist in the combinational fan-out of the new registers.
@@ -866,6 +932,7 @@ class Patch:
             if self.cells[database_cell].kind != "gate":
                 continue
             if self.old_values.get(database_pins.get("ENA")) == enable and \
+                    self.new_support.get(pins["ENA"], 0) == self.old_support.get(database_pins.get("ENA"), -1) and \
                     self.old_clock_root(database_pins.get("CLK")) == root:
                 self.memo[net] = database_pins["GCLK"]
                 leaves = self.clock_leaves(database_pins["GCLK"])
@@ -953,6 +1020,8 @@ class Patch:
         database = self.database
         synthesis = self.synthesis
         self.new_values = new.values
+        self.new_support = support_masks(synthesis, self.cells)
+        self.old_support = support_masks(database, self.cells)
         self.old_values = old.values
         self.match_index(database, old)
         self.scan_enable = self.database_port_net(self.args.scan_enable)
@@ -1153,9 +1222,10 @@ def main():
         fixed[port] = int(value)
     print(f"database: {len(database.instances)} instances; new netlist: {len(synthesis.instances)} instances")
 
-    flops = {plain(name) for name, (cell, _) in database.instances.items() if cells[cell].kind == "flop"}
-    fair = {plain(name) for name, (cell, _) in synthesis.instances.items()
-            if cells[cell].kind == "flop" and plain(name) not in flops}
+    # New registers take the segments' rates like every other cut point. Held at 1/2,
+    # the new 16-bit counter never read all ones, and a match that differs only at
+    # its saturation passed every check seed.
+    fair = set()
     columns = []
     spent = []
     while True:

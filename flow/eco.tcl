@@ -11,9 +11,10 @@ file mkdir $reports
 
 source flow/eco_common.tcl
 
-# the frozen route's extracted parasitics, for the nets that the change keeps
+# the frozen route's extracted parasitics, read after the patch for the nets that
+# the change keeps
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/flow/final.spef"}]
-eco_open $eco_db $eco_spef
+eco_open $eco_db ""
 
 # fill and rooms
 remove_fillers
@@ -91,6 +92,19 @@ exec python3 scripts/eco_netlist.py \
   --tie-high {*}$tie_high \
   --tie-low {*}$tie_low \
   --out $patch_file >@ stdout 2>@ stderr
+
+# The incremental global route stopped with an edge usage underflow (GRT-0229) in the
+# global route stage of run G6, with the tree's trunk rule on. The clock nets keep
+# their wires, so their rule is taken off before it. It starts before the patch, so
+# that it routes every net that the patch and the repair change (run E8 started it
+# after the repair and marked the nets by taking a pin off and back, and the detailed
+# route stopped on DRT-0222, pins that no guide visits).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -start_incremental
 
 # apply the patch
 set added {}
@@ -384,33 +398,66 @@ dict for {chain order} $chains {
 close $handle
 
 # repair on estimates, then one route of the patch and the repair together
-# The nets that the patch and the scan links changed, and the new ones, are timed on
-# placement estimates, every other net on the frozen route's extraction: the estimate
-# is made for every net and the frozen SPEF, less the changed nets, is read over it.
-# In run E6 the new nets had no parasitics at all (EST-0027, wire-load models), the
-# repair saw -68.2 ps and the extraction after the route -877.6 ps.
+# Every net that the patch and the scan links left alone keeps the frozen route's
+# extraction. The changed and new nets are left out of the SPEF and carry a wire load
+# of their pins' half perimeter at the signal wire's capacitance per micron, their
+# resistance not modelled. In run E6 the new nets had no wire at all (EST-0027), the
+# repair saw -68.2 ps and the extraction after the route -877.6 ps. Placement
+# estimates cannot be used: the repair then estimates every net again (run E8 started
+# its repair at -543.5 ps against -142.8 ps before it) and, with the incremental
+# global route open, stopped on GRT-0703 in run E7.
 # The margins stay under the frozen block's own worst slack, so that paths which the
 # change does not reach are left as they are, and the round on extracted parasitics
 # after the route mends what the estimates missed.
 # Extraction rewrites the wires that it reads (odb::orderWires), and a database routed
 # again after it diverged in run X1, so no extraction runs in this session.
-set handle [open $eco_out/changed_nets.txt w]
-puts $handle [join [dict keys $touched_nets] "\n"]
+# clock leaves that gained pins keep their extraction, as in run E6
+set changed_nets [dict keys $touched_nets]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      puts $handle [$net getName]
+      lappend changed_nets [$net getName]
     }
+  }
+}
+set handle [open $eco_out/changed_nets.txt w]
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+    puts $handle $name
   }
 }
 close $handle
 exec python3 scripts/spef_subset.py $eco_spef $eco_out/changed_nets.txt $eco_out/kept.spef >@ stdout 2>@ stderr
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_out/kept.spef
 }
 file delete $eco_out/kept.spef
+set wire_cap_per_um 0.173
+set loaded 0
+foreach name [read_lines $eco_out/changed_nets.txt] {
+  set net [$block findNet $name]
+  if {[$net getITermCount] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] == 1} {
+    set_load [expr {$length * $wire_cap_per_um}] $sta_net
+    incr loaded
+  }
+}
+puts "wire loads on $loaded changed nets"
 set patched [timing_summary]
 puts "after the patch, before repair"
 puts [join $patched "\n"]

@@ -5,10 +5,8 @@
 # their checks. Derates are not set per corner in one session, so the SRAMs take the
 # fast corner's early scale on their delays at both corners, and their checks keep no
 # early derate: sign-off times the 50 ps hold of the SRAM pins in full.
-# With estimate set, every net is estimated from the placement before the SPEF is read
-# over the estimates, so that nets which a repair makes or changes are timed on
-# estimates of their own wires rather than on wire-load models (EST-0027).
-proc eco_open {database spef {estimate 0}} {
+# An empty spef leaves the parasitics to the caller.
+proc eco_open {database spef} {
   define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty -corner slow $lib
@@ -23,11 +21,10 @@ proc eco_open {database spef {estimate 0}} {
   source $::platform/setRC.tcl
   set ::macro_cells [get_lib_cells [lmap name $::macro_masters {string cat */ $name}]]
   set_timing_derate -cell_delay -early 0.72 $::macro_cells
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  if {$spef ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
   }
   set_dont_use $::dont_use
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
@@ -226,30 +223,6 @@ proc route_changed {snapshot touched drc_file} {
     dict set rerouted $name 1
   }
   puts "eco: [dict size $rerouted] nets to route again"
-
-  # incremental global route of the nets to route again
-  # The repair runs before the incremental global route starts: with placement
-  # estimates on and the incremental route open, the repair stopped on GRT-0703 in
-  # run E7. The router routes the nets whose pins change while it is open, so one pin
-  # of each such net is taken off and put back. The incremental global route stopped
-  # with an edge usage underflow (GRT-0229) in the global route stage of run G6, with
-  # the tree's trunk rule on; the clock nets keep their wires, so their rule is taken
-  # off first.
-  foreach net [$::block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-  global_route -start_incremental
-  foreach name [dict keys $rerouted] {
-    set net [$::block findNet $name]
-    set iterms [$net getITerms]
-    if {[llength $iterms] > 0} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
   global_route -end_incremental
   if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
     write_db $::eco_out/eco_groute.odb

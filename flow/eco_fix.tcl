@@ -15,13 +15,16 @@ exec env FIX_DB=$eco_out/route.odb FIX_SPEF=$eco_out/route.spef FIX_SUMMARY=$rep
 set before [read_lines $reports/eco_fix_before.txt]
 puts [join $before "\n"]
 
-eco_open $eco_out/route.odb $eco_out/route.spef 1
+# The repair keeps the extraction for every routed net and times its own new nets on
+# wire-load models (EST-0027). With placement estimates on, the repair of run E8's
+# first round started from -543.5 ps where the summary before it gave -142.8 ps, so
+# it estimates every net again and would not see the extraction.
+eco_open $eco_out/route.odb $eco_out/route.spef
 set route_violations [drc_count $reports/eco_drc.rpt]
 set routed [snapshot]
 
 # repair and route, at most two rounds
-# The margins cover the nets that the repair creates, which it times on placement
-# estimates until they are routed, and stay under the frozen block's worst setup slack.
+# The margins stay under the frozen block's worst setup slack.
 # A second round runs on the extraction of the first round's route where setup or hold
 # still fails there (run E6 ended at -171.0 ps after one round).
 set changed 0
@@ -29,6 +32,7 @@ set rerouted {}
 set violations 0
 set rounds {}
 for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
   set before_round [snapshot]
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 1 -repair_tns 100
@@ -48,6 +52,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set violations [drc_count $drc_file]
   } else {
     puts "eco repair round $round: no cell changed and the route is clean; no route"
+    global_route -end_incremental
     lappend rounds "round $round: no change"
     break
   }

@@ -398,3 +398,57 @@ after the script took the trunk's non-default rule off for the incremental
 global route (run G6's GRT-0229). The router reported no marker and no
 unrouted net; the cause of the open in the GDS was not traced. Clock nets
 should keep their wires or their rule in the next run.
+
+The patch's equivalence
+-----------------------
+
+The cause of S6's 43 registers was found on the patch alone. The patch
+script had held test_mode at 0 as well as scan_en, so the reset that the
+test mode bypasses (``rst = test_mode ? !rst_n_async : rst_stretched``) and
+the reset synchronizer's register had the same signature, and the new logic
+took the register. Sign-off holds only scan_en. E6's patch, applied to the
+dump of W5's database and simulated with test_mode free, differs at 26
+registers on one seed (creg_rdata, gain_shift, clip_count, early_row), the
+failure that the check should have shown.
+
+With only scan_en held, the check still passed on two seeds and failed on a
+third, and a patch that passed sixteen seeds still failed sign-off's check
+at 31 registers. Applied to W5's database with every new clock pin on its
+first leaf (an OpenROAD session that reads the patch file and writes the
+database), and checked by ``signoff run ... --only equiv`` with the
+configuration's database path pointed at it (run S7a, 72 to 147 s a run),
+the patches showed three faults of the script:
+
+- a match by signature alone took nets whose fan-in differs, for example a
+  net of the early-row compare matched one that also reads the register
+  address, equal on every vector of every seed;
+- the new registers stayed at a rate of 1/2 while every other input took
+  the skewed rates, so the new 16-bit counter never read all ones;
+- sign-off's counterexamples have four or five ones among about 300 inputs,
+  which none of the three segments reaches.
+
+The script now requires a match to have the same registers, ports and macro
+outputs in its fan-in (a mask of two bits a leaf, 8,192 bits wide), gives
+the new registers the same rates as the rest, adds segments at 1/64, 63/64
+and 1/512, and checks on sixteen seeds. Where a seed finds a difference, the
+vectors on which it differs join the signatures and the patch is built
+again, and the patch stands only when at least eight unspent seeds pass.
+On W5's database the patch (758 cells added, 252 removed, 162 loads moved)
+passed all sixteen seeds at the first build, and S7a then gave::
+
+    PASS  equiv        6 of 6 items passed, 72 s
+            note: compared only with scan_en = 0
+
+Run E7 (``make eco`` at commit 284cdfb, with the first two fixes of this
+section not yet made) stopped 9 minutes in, in the first round's
+repair_timing::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+That round timed the changed nets on placement estimates (estimate_parasitics
+-placement, then the frozen SPEF less the changed nets read over it) and
+had the incremental global route open, as in E6. Its summary after the
+patch was -142.4 ps at SS against E6's -68.2 ps on wire-load models. The
+incremental global route now starts after the repair, in the route step, and
+one pin of every net to be routed again is taken off and put back so that
+the global router takes the net up.

@@ -452,3 +452,23 @@ patch was -142.4 ps at SS against E6's -68.2 ps on wire-load models. The
 incremental global route now starts after the repair, in the route step, and
 one pin of every net to be routed again is taken off and put back so that
 the global router takes the net up.
+
+Run E8 (``make eco`` at commit c87c378) started the incremental global route
+after the repair, in the route step, and took one pin of every net to be
+routed again off and back on so that the global router would take the net
+up. The patch passed all sixteen seeds (758 cells added), 525 of them
+outside the rooms within reach of their pins, and the repair on placement
+estimates began at -543.5 ps against the -142.8 ps of the summary before
+it, so the repair estimates every net again once placement estimates are
+on, the frozen nets included. It inserted 97 buffers, resized 435 cells
+and reached +4.8 ps on its estimates. The detailed route then stopped
+before its first iteration::
+
+    [ERROR DRT-0222] Pin sample_data\[12\]$_SDFFE_PP0P_/SI is not visited by any guide
+
+The pins that no guide visits are the pins that had been taken off and put
+back. The incremental global route starts before the patch again, as in
+E6, and the changed nets get a wire load of their pins' half perimeter at
+the signal wire's 0.173 fF/um in place of placement estimates. The repair
+round keeps the extraction and times its own new nets on wire-load models,
+as in E6.

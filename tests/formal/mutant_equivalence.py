@@ -11,13 +11,21 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 PATCHES = os.path.join(ROOT, "tests", "formal", "mutants")
 PROPERTIES = os.path.join(ROOT, "tests", "formal", "properties.sv")
+RELATIONS = os.path.join(ROOT, "tests", "formal", "relations.sv")
+BANK_PAIR = os.path.join(ROOT, "tests", "formal", "transform_bank_pair.sv")
+BANK_MACRO = "fakeram_256x128"
+BANK_PINS = {"ce_in": 1, "we_in": 1, "addr_in": 8, "wd_in": 128}
 
 DATAPATH = ["rotation_lane", "boundary_cell", "factor_store", "residual_slots"]
 CONTEXTS = {
     "scheduler": ("solver_scheduler", []),
     "solver": ("solver", DATAPATH),
+    "transform": ("transform_store", []),
     "block": ("dpd_reconf", ["reset_synchronizer", "ring_node", "core_port", "register_file",
                              "capture_store", "regressor_generator"] + DATAPATH),
+    # the register file keeps transform writes out of a map, which a transform bank model relies on
+    "block-registers": ("dpd_reconf", ["reset_synchronizer", "ring_node", "core_port",
+                                       "capture_store", "regressor_generator"] + DATAPATH),
 }
 
 # mutant: context, induction depth, whether the original copy assumes the proved invariants
@@ -25,13 +33,28 @@ MUTANTS = {
     3: ("block", 2, True),
     24: ("scheduler", 16, False),
     29: ("scheduler", 1, True),
-    111: ("block", 2, True),
+    111: ("block-registers", 2, True),
     112: ("solver", 1, True),
     93: ("solver", 4, False),
     105: ("scheduler", 4, False),
+    "112-raw": ("solver", 1, True),
+    22: ("transform", 2, False),
+    "read_address": ("transform", 2, False),
 }
 SURVIVORS = [3, 24, 29, 111, 112]
-CONTROLS = [93, 105]
+# 93, 105 and 22 are killed by the bench, 112-raw observes counters that differ outside SOLVE, and
+# read_address reads another word of the transform banks
+CONTROLS = [93, 105, "112-raw", 22, "read_address"]
+
+# signals of relations.sv that a mutant's miter compares along with the outputs
+OBSERVED = {
+    112: ["u_solve_statistics.solve_fill", "u_solve_statistics.solve_span"],
+    "112-raw": ["fill_counter", "span_counter"],
+    111: ["u_transform_operand.operand_data"],
+}
+
+# mutants whose miter models the transform banks with transform_bank_pair instead of cutting them
+BANK_MODEL = {111, 22, "read_address"}
 
 # the invariants of the property file are proved in the block, whose cuts are those of every other context
 INVARIANT_CONTEXT = "block"
@@ -51,29 +74,66 @@ def run(command, log, timeout, cwd):
     return text
 
 
-def read_design(top, cut, rtl, models, properties=None):
+def read_design(top, cut, rtl, models, properties=None, observed=(), modeled=()):
     lines = ["read_verilog -sv -lib " + " ".join(models)]
     boxes = " ".join(f"--blackboxed-module {name}" for name in cut)
+    if observed:
+        rtl = rtl + [RELATIONS]
     if properties is None:
         lines.append(f"read_slang --top {top} --ignore-assertions {boxes} " + " ".join(rtl))
     else:
         define = "-D PROPERTIES_ASSUMED " if properties == "assumed" else ""
         lines.append(f"read_slang --top {top} {define}{boxes} " + " ".join(rtl + [PROPERTIES]))
     lines.append(f"hierarchy -top {top}")
+    if observed:
+        lines.append("expose " + " ".join(f"{top}/w:{name}" for name in observed))
     # cut modules and macros become ports: their inputs are compared, their outputs shared
-    boxes = [f"{top}/t:{name}" for name in cut + [os.path.basename(model)[:-3] for model in models]]
-    lines.append("expose -evert " + " ".join(boxes))
+    macros = [os.path.basename(model)[:-3] for model in models]
+    boxes = [f"{top}/t:{name}" for name in cut + macros if name not in modeled]
+    if boxes:
+        lines.append("expose -evert " + " ".join(boxes))
     lines.append("proc; chformal -lower; opt_expr -mux_undef -mux_bool; opt_clean")
     lines.append("memory; opt_expr -mux_undef -mux_bool; opt_clean")
     lines.append("setundef -anyseq")
     return lines
 
 
-def build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed):
+def bank_wrapper(work, cells):
+    # pair each gold bank with the gate bank of the same name
+    names = sorted(cell.split("/", 1)[1][len("gold."):] for cell in cells if cell.startswith("miter/gold."))
+    if not names or sorted(cell.split("/", 1)[1] for cell in cells) != sorted(
+            [f"gold.{name}" for name in names] + [f"gate.{name}" for name in names]):
+        raise RuntimeError(f"transform banks do not pair up: {cells}")
+    lines = ["module bank_miter (", "  input  logic clk,", "  output logic trigger", ");", "",
+             "  logic miter_trigger;", f"  logic [{len(names) - 1}:0] differs;"]
+    for index in range(len(names)):
+        for copy in ("gold", "gate"):
+            for pin, width in list(BANK_PINS.items()) + [("rd_out", 128)]:
+                lines.append(f"  logic [{width - 1}:0] {copy}_{pin}_{index};")
+    lines += ["", "  miter u_miter (", "    .in_clk(clk),"]
+    for index, name in enumerate(names):
+        for copy in ("gold", "gate"):
+            for pin in list(BANK_PINS) + ["rd_out"]:
+                lines.append(f"    .\\{copy}.{name}.{pin} ({copy}_{pin}_{index}),")
+    lines += ["    .trigger(miter_trigger)", "  );"]
+    for index in range(len(names)):
+        lines += ["", f"  transform_bank_pair u_pair_{index} (", "    .clk(clk),"]
+        for copy in ("gold", "gate"):
+            for pin in list(BANK_PINS) + ["rd_out"]:
+                lines.append(f"    .{copy}_{pin}({copy}_{pin}_{index}),")
+        lines += ["    .shared_data(),", "    .gold_free_data(),", "    .gate_free_data(),",
+                  f"    .differs(differs[{index}])", "  );"]
+    lines += ["", "  assign trigger = miter_trigger || |differs;", "", "endmodule"]
+    with open(os.path.join(work, "bank_miter.sv"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed, observed, banks):
+    modeled = [BANK_MACRO] if banks else []
     script = []
     for name, rtl in (("gold", gold_rtl), ("gate", gate_rtl)):
         properties = "assumed" if assumed and name == "gold" else None
-        script += read_design(top, cut, rtl, models, properties)
+        script += read_design(top, cut, rtl, models, properties, observed, modeled)
         script += [f"rename {top} {name}", f"design -stash {name}"]
     script += [
         "design -copy-from gold -as gold gold",
@@ -81,6 +141,26 @@ def build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed):
         "miter -equiv -flatten gold gate miter",
         "hierarchy -top miter",
         "flatten",
+    ]
+
+    # the transform banks of both copies go to one pair model each, outside the miter
+    if banks:
+        model = [m for m in models if os.path.basename(m) == BANK_MACRO + ".sv"]
+        script += [
+            f"read_verilog -sv -lib {model[0]}",
+            f"tee -q -o banks.txt select -list miter/t:{BANK_MACRO}",
+            f"expose -evert miter/t:{BANK_MACRO}",
+            "write_rtlil banks.il",
+        ]
+        with open(os.path.join(work, "banks.ys"), "w") as handle:
+            handle.write("\n".join(script) + "\n")
+        run(["yosys", "-q", "-l", "banks.log", "banks.ys"], "banks.out", 900, work)
+        with open(os.path.join(work, "banks.txt")) as handle:
+            bank_wrapper(work, handle.read().split())
+        script = ["read_rtlil banks.il", f"read_verilog -sv {BANK_PAIR} bank_miter.sv",
+                  "hierarchy -top bank_miter", "proc", "flatten"]
+
+    script += [
         "setundef -undriven -anyseq",
         "opt -full",
         "techmap",
@@ -138,7 +218,8 @@ def patched_copy(work, number):
     gate = os.path.join(work, "gate")
     os.makedirs(gate)
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(gate, "rtl"))
-    with open(os.path.join(PATCHES, f"{number}.patch")) as patch:
+    # a control named NUMBER-SUFFIX applies mutant NUMBER's patch
+    with open(os.path.join(PATCHES, f"{str(number).split('-')[0]}.patch")) as patch:
         subprocess.run(["patch", "-s", "-p1", "-d", gate], stdin=patch, check=True)
     return gate
 
@@ -200,7 +281,7 @@ def check(number, build, limit, context=None, depth=None):
     gold_rtl = [os.path.join(ROOT, name) for name in design["files"]]
     gate_rtl = [os.path.join(gate, name) for name in design["files"]]
     start = time.time()
-    build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed)
+    build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed, OBSERVED.get(number, []), number in BANK_MODEL)
     verdict, detail = prove(work, depth, limit, assumed)
     seconds = time.time() - start
     print(f"mutant {number} ({context} {top}): {verdict}, {detail}, {seconds:.0f} s", flush=True)
@@ -209,12 +290,12 @@ def check(number, build, limit, context=None, depth=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutants", nargs="*", type=int)
+    parser.add_argument("mutants", nargs="*", type=lambda name: int(name) if name.isdigit() else name)
     parser.add_argument("--selftest", action="store_true",
                         help="the control mutants must each be found to differ")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "formal", "mutants"))
     parser.add_argument("--depth", type=int, help="induction depth instead of the mutant's own")
-    parser.add_argument("--limit", type=int, default=300, help="seconds for each prover call")
+    parser.add_argument("--limit", type=int, default=600, help="seconds for each prover call")
     parser.add_argument("--context", choices=sorted(CONTEXTS),
                         help="check in this context instead of the mutant's own")
     parser.add_argument("--invariants", action="store_true",

@@ -21,13 +21,16 @@ mutant   module, line            change in the RTL as Yosys reads it            
 29       solver_scheduler, 274   ``enter && entry_slot == slot`` stuck at 0 for    proved equivalent, scheduler against
                                  pending[0] only, so that slot 0's pending count   mutant under the proved invariants,
                                  is not cleared when a row enters it               signal correspondence at depth 1 (run M7)
-111      solver_scheduler, 315   ``!map_copy_mode`` stuck at 1, so that            open: the block check is undecided
-                                 transform_read follows map_active in a copy       (runs M5 and M10), and it needs a model
-                                 as well                                           of the transform banks
-112      solver, 583             ``phase == SOLVE`` stuck at 1 for every register  open: the invariant that it needs is
-                                 of the row statistics (row_count, row_span,       proved (run M6), the solver check under
-                                 row_fill, row_drain, first_seen, fill_counter,    it is undecided (run M8)
-                                 span_counter), which then count in every phase
+111      solver_scheduler, 315   ``!map_copy_mode`` stuck at 1, so that            proved equivalent, block with its
+                                 transform_read follows map_active in a copy       register file against mutant under the
+                                 as well                                           proved invariants, with the transform
+                                                                                   bank model and the operand relation,
+                                                                                   signal correspondence at depth 2 (run
+                                                                                   M15)
+112      solver, 583             ``phase == SOLVE`` stuck at 1 for every register  proved equivalent, solver against mutant
+                                 of the row statistics (row_count, row_span,       under the proved invariants, with the
+                                 row_fill, row_drain, first_seen, fill_counter,    counter relation, signal correspondence
+                                 span_counter), which then count in every phase    at depth 1 (run M12)
 =======  ======================  ================================================  ========================================
 
 No survivor was shown to differ at the block's ports, so none of them has a
@@ -35,6 +38,7 @@ test that kills it, and the bench is unchanged. Mutant 111 differs from the
 original only in reads of the transform banks during a copy, whose data no
 operand uses, and mutant 112 only in counters that solve_start clears
 before they can be seen, so neither can be killed by a test at the ports.
+All five are now proved equivalent to the RTL.
 
 Method
 ------
@@ -42,8 +46,10 @@ Method
 ``tests/formal/mutant_equivalence.py`` applies a mutant's patch
 (``tests/formal/mutants/NUMBER.patch``) to a copy of rtl/, reads the original
 and the copy with read_slang, and builds a miter of the two in a context:
-the scheduler alone, the solver, or the whole block. In the solver and block
-contexts the datapath and ring modules and the SRAM macros are cut out. A
+the scheduler alone, the solver, the transform store, the whole block, or
+the block with its register file (block-registers). In the solver and block
+contexts the datapath and ring modules and the SRAM macros are cut out, and
+the block context cuts the register file as well. A
 cut instance's outputs become inputs that the original and the mutant share,
 and its inputs become outputs that are compared, so the check is sound as
 long as both copies of a cut module see the same inputs, which it proves.
@@ -106,19 +112,85 @@ sequencer                 dpd_reconf          solver_start only in STATE_SOLVE; 
                                               with map_kind fixed and not COLD
 ========================  ==================  ===================================================
 
+Relations and the transform bank model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 111 and 112 need a relation between the two copies that is not an
+equivalence of two signals. For them the driver reads
+``tests/formal/relations.sv`` into both copies and makes the mutant's
+observed signals outputs of each copy, which the miter compares like the
+ports. An observed signal is masked by a condition of its own copy, so that
+equal values assert that the copies agree whenever the condition holds.
+The miter's output then covers the relation as well as the ports, a proof of
+it proves both, and signal correspondence uses the relation as one more
+candidate equivalence in its induction. Nothing is assumed beyond the
+proved invariants.
+
+=======  ==========  =================================================================
+mutant   bound into  observed signal
+=======  ==========  =================================================================
+112      solver      fill_counter and span_counter, each masked by phase == SOLVE
+111      dpd_reconf  tf_rd_data, masked by operand_source == SOURCE_TRANSFORM
+=======  ==========  =================================================================
+
+For mutant 111 the transform banks (fakeram_256x128) stay boxes in each
+copy. After the miter is built, the driver pairs each bank of the original
+with the mutant's bank of the same instance name and connects the pair to
+``tests/formal/transform_bank_pair.sv`` through a wrapper that it writes
+(``bank_miter.sv`` in the mutant's build folder). The pair model compares
+writes (ce_in with we_in, and with them addr_in and wd_in), so the contents
+of the two copies stay equal for as long as the output holds. A read leaves
+the contents unchanged, so its enable is not compared. Read data are one
+free value shared by both copies in the cycle after both accessed the same
+word, and a free value of each copy's own otherwise, because the macro model
+returns X without an access. This holds for any bank contents that the two
+copies start with alike. Every other macro keeps the cut that compares all
+of its pins.
+
+The model relies on the register file, which holds a transform write while
+transform_busy is high, so that no write meets a map read. With the
+register file cut, transform_write is a free input, and a write may meet the
+first read of a transform map. The original's tf_rd_data then keeps its
+value while the mutant's still holds a word read during an earlier copy.
+Mutant 111 is therefore checked in the block-registers context. The
+invariants proved in the block hold there as well, since it cuts a subset of
+the block's modules.
+
 The commands, from the repository's root::
 
     python3 tests/formal/mutant_equivalence.py                # the five survivors
     python3 tests/formal/mutant_equivalence.py 24             # one mutant
     python3 tests/formal/mutant_equivalence.py --invariants   # the invariants only
-    python3 tests/formal/mutant_equivalence.py --selftest     # controls 93 and 105 must differ
+    python3 tests/formal/mutant_equivalence.py --selftest     # every control must differ
     python3 tests/formal/mutant_equivalence.py 3 --context scheduler
 
 ``make formal-mutants``, ``make formal-invariants`` and
 ``make formal-mutants-selftest`` run the first, the third and the fourth.
-None of them is part of ``make check``. The self-test also proves the
-invariants on the original and requires their check to fail on the RTL of
-mutant 93, in which solve_start comes outside MAP.
+None of them is part of ``make check``. Each prover call has a limit of
+600 s (``--limit``). The self-test also proves the invariants on the
+original and requires their check to fail on the RTL of mutant 93, in which
+solve_start comes outside MAP. Its controls each have to give a
+counterexample:
+
+============  =========  ==============================================================
+control       context    change
+============  =========  ==============================================================
+93            solver     sign-off's mutant 93, ``phase == MAP`` inverted in solve_start
+                         (killed by ``test=clamp``)
+105           scheduler  sign-off's mutant 105, lane_source COPY instead of BACKSUB in a
+                         back-substitution issue (killed by ``test=clamp``)
+112-raw       solver     mutant 112 with fill_counter and span_counter observed
+                         without their mask
+22            transform  sign-off's mutant 22, we_in of bank 2 stuck at 1, written as a
+                         patch of transform_store (killed by ``test=transform``), with
+                         the bank model
+read_address  transform  bit 0 of the banks' read address inverted, with the bank model
+============  =========  ==============================================================
+
+The last three are aimed at the new parts. 112-raw fails only if the
+observed signals reach the miter's output, 22 only if the pair model
+compares writes, and read_address only if it withholds the shared data
+from reads of different words.
 
 Mutant 24 is proved at depth 16. A slot that differs between the two copies
 at the start of the induction window has left the 17-stage boundary line by
@@ -144,16 +216,17 @@ find:
   needs the range invariants as well, because an index of 3 reads an
   undefined bit, which the two copies see as different inputs.
 - 111: map_active is high only in MAP (map_phase), so transform_busy is
-  unchanged. The transform banks are also read during a copy, whose data no
-  operand uses. The block check cuts the SRAM macros and compares every pin,
-  so it cannot pass as it stands, and it needs a model of the banks in which
-  a read leaves the contents unchanged and the read data of the two copies
-  are equal only after equal accesses.
+  unchanged. The transform banks are also read during a copy, and the
+  mutant's tf_rd_data takes that word, which no operand uses. The operand
+  stage uses tf_rd_data only while its source is TRANSFORM, which comes two
+  cycles after a read that both copies make, or holds over from such a
+  cycle. The observed tf_rd_data states this, and depth 2 spans a read and
+  the issue that follows it.
 - 112: row_done comes only in SOLVE (row_done_solve), and every entry to
   SOLVE clears the statistics through solve_start. The copies' fill_counter
-  and span_counter then differ outside SOLVE and agree in it, a relation
-  that signal correspondence cannot express, so PDR has to find it on what
-  is left, and did not within its limit.
+  and span_counter then differ outside SOLVE and agree in it, which the
+  observed counters state. The relation is inductive at depth 1, because
+  phase enters SOLVE only from MAP, in the cycle of solve_start.
 
 Runs
 ----
@@ -165,7 +238,12 @@ depth 2) ran with the driver as it stood between commits f74604e and
 and property file of commit 6057af9 (M8 and M9 shortly before it, with the
 same checks), and M11 after the driver's last edit, which reports an sby
 run that ends without a verdict as a check that did not run. Every run went through the machine's memory guard, one at a
-time and at one thread, beside a detailed-routing run of about 40 GB.
+time and at one thread, beside a detailed-routing run of about 40 GB. M12
+to M16 ran while the relations and the bank model were being added, each
+with the checks that its row gives, and M17 and M18 with the driver of the
+commit that added them. M19 and M20 ran after the driver's last edit, which
+stops a bank check whose pins do not match the pair model's widths. These
+runs also went through the memory guard, one at a time and at one thread.
 
 ===  ===================================================  ==============================  ========
 run  command or check                                     result                          time
@@ -198,6 +276,27 @@ M11  ``make formal-mutants-selftest``                     invariants of mutant 9
                                                           inductive, 93 and 105 differ
                                                           in cycle 2,
                                                           ``MUTANT SELFTEST PASS``
+M12  ``mutant_equivalence.py 112``, counters observed     equivalent, depth 1, under the  123 s
+                                                          invariants, 472 latches left
+M13  ``mutant_equivalence.py 111``, bank model in the     undecided, 1,154 latches left,  500 s
+     block, no observed signal                            PDR at its 300 s limit
+M14  ``mutant_equivalence.py 111``, block-registers,      check did not run, signal       329 s
+     tf_rd_data observed, 300 s limit                     correspondence stopped at its
+                                                          300 s limit
+M15  as M14 with ``--limit 1200``                         equivalent, depth 2, under the  364 s
+                                                          invariants, 1,320 latches left
+M16  as M15 with ``--depth 1 --limit 600``                equivalent by PDR on 1,622      283 s
+                                                          latches after depth 1
+M17  ``make formal-mutants-selftest``                     invariants of mutant 93 not     293 s
+                                                          inductive, 93, 105, 112-raw,
+                                                          22 and read_address differ,
+                                                          ``MUTANT SELFTEST PASS``
+M18  ``make formal-mutants``                              3, 24, 29, 111 and 112          1,016 s
+                                                          equivalent (309 s, 72 s, 104 s,
+                                                          352 s, 168 s),
+                                                          ``MUTANT EQUIVALENCE PASS``
+M19  ``make formal-mutants-selftest``                     as M17                          TIME_M19
+M20  ``mutant_equivalence.py 111``                        RESULT_M20                      TIME_M20
 ===  ===================================================  ==============================  ========
 
 Run M5 ran each mutant in its own context at depth 2, then PDR for 300 s on
@@ -250,10 +349,31 @@ row_done_solve). Signal correspondence then left 961 and 1,022 latches and
 PDR was undecided after 300 s, because the range invariants are needed to
 merge the undefined reads of the two copies.
 
-What is not done: mutants 111 and 112 are not proved. For 111 the block
-check needs a model of the transform banks in which a read leaves the
-contents unchanged, in place of the cut that compares their enable pins.
-For 112 the invariant is proved, but PDR must find that fill_counter and
-span_counter agree whenever phase is SOLVE, and did not on the 621 latches
-that signal correspondence left. Neither mutant differs at the block's
-ports, so no test can kill them, and both stay equivalent by reading only.
+Runs M12 to M18 add the observed relations and the bank model. In M12 the
+solver's miter keeps 472 latches after signal correspondence and its output
+is constant 0, so the counters' relation is proved at depth 1 together with
+the ports, where M8 left 621 latches and PDR undecided. M13 gave the block
+check of 111 the pair model with the register file still cut and no
+observed signal, and PDR was undecided on 1,154 latches. A free transform
+write can meet a map read there, so the check could not have passed in that
+context (see Method). M14 kept the register file and observed tf_rd_data, and
+signal correspondence on its 3,366 latches ran past the 300 s limit that
+the driver then had, so it counts as a check that did not run. M15 repeated
+it with a longer limit and proved 111 by signal correspondence alone, after
+which the driver's limit was raised to 600 s. M16 shows that depth 1 is not
+enough for signal correspondence, and the check keeps depth 2.
+
+In M17 the self-test gives a counterexample for every control, in cycle 2
+for 93, 105 and read_address, in cycle 1 for 112-raw and in cycle 0 for 22,
+which is the outcome that it requires. A patch that only changes a comment
+of transform_store was also proved equivalent in the transform context with
+the pair model, in 1 s. That check ran from a script that is not kept in
+the repository.
+
+What is not done: every proof starts both copies from zeros and with equal
+bank contents, as the cut did before. The pair model is used for mutant 111
+only, and 3 keeps the block check that compares every pin of the transform
+banks. Signal correspondence for 111 needs about 360 s of the 600 s limit,
+so a slower machine may stop it, which reports the check as not run.
+Sign-off's own mutants check still lists 111 and 112 as survivors, because
+its proofs on the flat design end without a verdict within their 20 s.

@@ -46,7 +46,7 @@ SURVIVORS = [3, 24, 29, 111, 112]
 # read_address reads another word of the transform banks
 CONTROLS = [93, 105, "112-raw", 22, "read_address"]
 
-# signals of relations.sv that a mutant's miter compares along with the outputs
+# signals that a mutant's miter compares along with the outputs, most of them from relations.sv
 OBSERVED = {
     112: ["u_solve_statistics.solve_fill", "u_solve_statistics.solve_span"],
     "112-raw": ["fill_counter", "span_counter"],
@@ -179,6 +179,11 @@ def build_miter(work, top, cut, gold_rtl, gate_rtl, models, assumed, observed, b
     with open(os.path.join(work, "miter.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
     run(["yosys", "-q", "-l", "miter.log", "miter.ys"], "miter.out", 900, work)
+
+    # a pin of another width than the pair model's would be cut or extended without an error
+    with open(os.path.join(work, "miter.log")) as handle:
+        if banks and "Resizing cell port" in handle.read():
+            raise RuntimeError("transform bank pins do not match the pair model, see miter.log")
 
 
 def aiger_property(path):

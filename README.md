@@ -160,13 +160,13 @@ Open:
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps
   every flop for the register-by-register comparison.
-- Of the five surviving mutants, scheduler mutants 24, 3 and 29 are proved
-  equivalent by formal checks against the RTL, 3 and 29 under invariants of
-  the original design that are proved first (runs M1, M6, M7 and M9,
-  runs/mutants.rst). Scheduler mutant 111 and solver mutant 112 are still
-  equivalent by reading only: 111 needs a model of the transform banks, 112
-  was undecided under its proved invariant (runs M8 and M10), and neither
-  differs at the block's ports, so no test kills them.
+- The five mutants that survive sign-off's mutants check are proved
+  equivalent to the RTL by the project's own formal checks (runs M1, M7, M9,
+  M12 and M15, runs/mutants.rst), 3, 29, 111 and 112 under invariants of the
+  original design that are proved first. 111 is proved with a model of the
+  transform banks, and 111 and 112 with a relation between the two copies
+  that the same check proves. None of them differs at the block's ports, so
+  no test kills them, and sign-off still counts them as survivors.
 - The four-state simulation runs on the synthesized netlist, because
   Icarus 13 stops with an internal assertion on the RTL of the solver
   scheduler.

@@ -241,9 +241,10 @@ run that ends without a verdict as a check that did not run. Every run went thro
 time and at one thread, beside a detailed-routing run of about 40 GB. M12
 to M16 ran while the relations and the bank model were being added, each
 with the checks that its row gives, and M17 and M18 with the driver of the
-commit that added them. M19 and M20 ran after the driver's last edit, which
+commit that added them. M19 to M21 ran after the driver's last edit, which
 stops a bank check whose pins do not match the pair model's widths. These
 runs also went through the memory guard, one at a time and at one thread.
+M21 ran that edit's bad input from a script that is not kept.
 
 ===  ===================================================  ==============================  ========
 run  command or check                                     result                          time
@@ -292,11 +293,15 @@ M17  ``make formal-mutants-selftest``                     invariants of mutant 9
                                                           22 and read_address differ,
                                                           ``MUTANT SELFTEST PASS``
 M18  ``make formal-mutants``                              3, 24, 29, 111 and 112          1,016 s
-                                                          equivalent (309 s, 72 s, 104 s,
-                                                          352 s, 168 s),
+                                                          equivalent in 309 s, 72 s,
+                                                          104 s, 352 s and 168 s,
                                                           ``MUTANT EQUIVALENCE PASS``
-M19  ``make formal-mutants-selftest``                     as M17                          TIME_M19
-M20  ``mutant_equivalence.py 111``                        RESULT_M20                      TIME_M20
+M19  ``make formal-mutants-selftest``                     as M17                          249 s
+M20  ``mutant_equivalence.py 111``                        equivalent, depth 2, under the  341 s
+                                                          invariants
+M21  a comment-only patch of transform_store in the       bank check stopped on the       1 s
+     transform context, the pair model's address          resized address pin
+     width set to 7
 ===  ===================================================  ==============================  ========
 
 Run M5 ran each mutant in its own context at depth 2, then PDR for 300 s on

@@ -84,7 +84,7 @@ final-checks-eco: $(ECO)/final.gds $(ECO)/reports/finish.rpt eco-synth
 	echo "final checks (ECO): pass"
 
 # formal checks of sign-off's surviving mutants against the RTL, and their self-test on
-# two mutants that the bench kills
+# five controls that must each give a counterexample
 formal-mutants:
 	python3 tests/formal/mutant_equivalence.py
 

@@ -33,6 +33,7 @@ CHECK_SEEDS = tuple(range(2, 18))
 MIN_CLEAN_SEEDS = 8
 # at most this many differing vectors of a seed join the signatures
 COUNTEREXAMPLES = 64
+SCAN_PINS = ("SI", "SE")
 
 
 def fail(message):
@@ -1075,6 +1076,11 @@ class Patch:
                             fail(f"{source} reaches a port")
                         cell, pins = database.instances[instance]
                         model = self.cells[cell]
+                        # The scan path stays as stitched. Moving the next flop's scan
+                        # input emptied its hold buffer, which was removed, and left
+                        # eight scan inputs undriven in run E9.
+                        if model.kind == "flop" and pin in SCAN_PINS:
+                            continue
                         outputs = [pins.get(output) for output in model.outputs]
                         if outputs and all(output in tree for output in outputs):
                             continue

@@ -96,9 +96,7 @@ exec python3 scripts/eco_netlist.py \
 # The incremental global route stopped with an edge usage underflow (GRT-0229) in the
 # global route stage of run G6, with the tree's trunk rule on. The clock nets keep
 # their wires, so their rule is taken off before it. It starts before the patch, so
-# that it routes every net that the patch and the repair change (run E8 started it
-# after the repair and marked the nets by taking a pin off and back, and the detailed
-# route stopped on DRT-0222, pins that no guide visits).
+# that it takes up every net that the patch and the repair change.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

@@ -466,9 +466,96 @@ before its first iteration::
 
     [ERROR DRT-0222] Pin sample_data\[12\]$_SDFFE_PP0P_/SI is not visited by any guide
 
-The pins that no guide visits are the pins that had been taken off and put
-back. The incremental global route starts before the patch again, as in
-E6, and the changed nets get a wire load of their pins' half perimeter at
-the signal wire's 0.173 fF/um in place of placement estimates. The repair
-round keeps the extraction and times its own new nets on wire-load models,
-as in E6.
+The eight pins that no guide visits were first taken to be the pins that
+had been taken off and put back. Sign-off's structure check on E9's
+database names the same eight scan inputs as undriven (see run E9 below),
+so the stop came from the patch, which had removed their hold buffers, and
+the order of the global route was not its cause. E9 nonetheless starts the
+incremental global route before the patch again, as in E6, and gives the
+changed nets a wire load of their pins' half perimeter at the signal wire's
+0.173 fF/um in place of placement estimates. The repair round keeps the
+extraction and times its own new nets on wire-load models, as in E6.
+
+Run E9: setup within 21 ps in functional mode
+---------------------------------------------
+
+Run E9 is ``make eco`` at commit 9852baa (8 threads) on W5's database, run
+alone on the machine from 00:10 to 02:30 (first round 2,998 s, repair round
+5,126 s, GDS, picture and final reports 241 s). The patch passed its sixteen
+seeds at the first build (758 cells added, 252 removed). The rooms took 213
+(capture) and 20 (ring) cells, the other 525 were legalized within 6.6 um of
+the mean of their pins, and the 28 new flops joined chains 6 and 7. The
+1,328 changed nets carried their half-perimeter wire loads, and the first
+round's repair began at -507.9 ps and ended at +5.0 ps on them (919 cells
+resized, 18 cloned, 20 buffers, 3 hold buffers). 3,669 nets were routed
+again, 2,549 of them unchanged nets over changed cells, and the router
+closed in its 4th iteration::
+
+    iteration     0     1     2     3     4
+    markers   10834   408   228    10     0
+
+The repair round then ran twice, each time on the extraction of the route
+before it:
+
+============================  ============  ============  ============
+figure at SS, flow's view     E9 route      round 1       round 2
+============================  ============  ============  ============
+setup WNS before repair       -287.0 ps     -75.9 ps      .
+setup TNS before repair       -30,688.9 ps  -1,798.5 ps   .
+cells changed                 .             442           21
+nets routed                   .             1,509         91
+router markers per iteration  .             3790 170 87   635 14 1 0
+                                            0
+setup WNS after the route     -287.0 ps     -75.9 ps      -70.4 ps
+============================  ============  ============  ============
+
+The worst path of the first extraction began at a new flop of the gain
+stage's shift select (``u_regressor.shift_q_copy[1]``, SDFHx1), whose output
+drove 30.9 fF with a slew of 498 ps before the repair buffered it. After
+round 2 the flow's worst path (-70.4 ps) runs from rst_n through the reset
+bypass, which the flow times with test_mode free, into
+``u_registers.clip_count``. The final reports in functional mode give:
+
+==========================  ==============  ==============  ================
+figure                      frozen (F5)     E6              E9
+==========================  ==============  ==============  ================
+setup WNS at SS, func mode  +5.9 ps         -87.6 ps        -20.7 ps
+setup WNS at SS, flow       +5.9 ps         -171.0 ps       -70.4 ps
+hold WNS at FF              +10.4 ps [1]_   +3.6 ps         +3.6 ps
+clk insertion at SS         346.4 ps        350.0 ps        349.0 ps
+clk skew at SS              72.1 ps         73.4 ps         74.9 ps
+clk insertion, skew at TT   278.9, 59.9     282.1, 63.0     281.0, 64.3 ps
+clk insertion, skew at FF   243.9, 55.0     246.8, 58.0     245.7, 59.2 ps
+SLVT share                  3.6%            4.2%            4.3%
+utilization                 60.5%           60.7%           60.7%
+cells added                 .               905             843 (goal 800)
+cells resized               .               514             702
+cells moved                 .               0               0 (goal 800)
+cells removed               .               253             252
+nets routed, both rounds    .               2,084 + 2,615   3,669 + 1,562
+router markers              0               0               0
+==========================  ==============  ==============  ================
+
+.. [1] with the frozen scripts' early derate on SRAM checks; sign-off's
+   hold figure for the frozen block is +1.5 ps.
+
+The 28 new flops' clock pins arrive at 306.4 to 330.2 ps at SS, 242.5 to
+264.1 ps at TT and 208.7 to 228.9 ps at FF (``eco_clock_pins.tsv``, every
+one of the 28 now listed). The latest pin at every corner is still
+``u_capture.u_bank_4.u_ram/clk``, 2.6 ps later at SS than in the frozen
+block. Chains 6 and 7 are now 911 and 925 flops long, the others as frozen.
+
+Final checks (``make final-checks-eco``, 02:30): the clock, SLVT and
+utilization figures pass and the four-state simulation passes, and the scan
+shift simulation stops as in E6::
+
+    [ERROR DFT-0006] chain 0: after sample_data\[7\]$_SDFFE_PP0P_ the chain reaches 0 scan inputs
+
+The patch still moves the scan inputs that follow the sample_data registers
+to the gain stage. The apply step keeps those pins on their nets, but their
+nets were driven by hold buffers, which the patch then found without a load
+and removed, so eight scan inputs are undriven. The script now leaves scan
+inputs and enables out of the loads that the cut moves. Built on W5's
+database, that patch removes no hold buffer (243 cells removed, 130 loads
+moved), and sign-off's structure check passes on it before placement (run
+S7b). It has not run through the ECO.

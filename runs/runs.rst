@@ -104,6 +104,12 @@ E4   ECO rounds on F5, every new   eco      +5.6    0        +3.3   .         81
 E5   rooms half full, stalled      eco      +5.6    0        +3.3   .         662     .        .
 E6   crossing wires routed         eco      -171.0  -5,344   +3.6   .         0       .        .
      again, both rounds
+E7   placement estimates, stopped  eco      -142.8  -2,290   +1.5   .         .       .        .
+     on GRT-0703 in its repair
+E8   route started after repair,   eco      +4.8    .        .      .         .       .        .
+     stopped on DRT-0222
+E9   wire loads, two repair        eco      -70.4   -873     +3.6   .         0       .        .
+     rounds on extraction
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -162,7 +168,15 @@ nets and the router's final count, except E6, whose slack, hold and count
 are those of the final ECO database on extracted parasitics (Late change
 as an ECO, sections E4 to E6). S6 is the sign-off command on E6's
 database, stopped unfinished with frozen, grid and crossings passed and
-lvs failed on one open clock net (the same record). Runs M1 to M5, the formal checks of sign-off's surviving mutants, have no
+lvs failed on one open clock net (the same record). E7 and E8 give the
+first round's figures before it stopped, E7's after the patch and before
+the repair, E8's after the repair, both on placement estimates. E9's
+figures are those of its final database in the flow's view (test_mode
+free); in functional mode its setup is -20.7 ps (sign-off run S7). S7a and
+S7b are sign-off's equiv (and structure) checks on patched databases
+before placement, S7 the whole sign-off run on E9's database and S7c its
+bench group again (Late change as an ECO, sections The patch's
+equivalence and Run E9). Runs M1 to M21, the formal checks of sign-off's surviving mutants, have no
 row: their record is Surviving mutants.
 T1 to T4 run scripts/exceptions.tcl on F5's final database, one mode a
 session, and list what each timing exception covers (Timing exceptions of

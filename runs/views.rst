@@ -43,3 +43,13 @@ The clock-to-output falls from SS to TT to FF, so the fast model does not
 carry the slow corner's delays. The views of the late change's ECO database
 were not built, since that database has not been routed (Late change as an
 ECO, run E2).
+
+Run V3 is ``make views`` in the build of run W5 after the ECO of run E9
+(at commit 3ce4986, on E9's database). It built the views of
+both databases again, the frozen block's and the ECO database's, and both
+views checks passed. The frozen report is V2's line for line. The ECO
+database's report is the same but for the clock-to-output arcs, which are
+1.0, 0.8 and 0.7 ps later at SS, TT and FF (504.2, 375.8 and 306.0 ps to
+cw_data[0] at 4.0 fF), since the ports, pins and outline are as frozen.
+The ECO database's views are the hand-off views of a database that is not
+signed off (Late change as an ECO, run E9).

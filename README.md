@@ -17,9 +17,11 @@ commit f696103, run without a stop in 286 minutes, built every stage to
 GDS, ended **SIGNOFF PASS dpd_reconf: 28 passed**, and the project's final
 checks passed (runs/signoff-run.rst). Its stages gave the same reports as
 those of the earlier whole run W3 (F4 and the picture among them). Release
-1.0 has not been made: the late change's ECO database is routed with no
-router marker (run E6, runs/eco.rst) but misses setup, so it is not signed
-off.
+1.0 has not been made: the late change's ECO database of run E9 is routed
+with no router marker and its function is proved equal to the patched RTL
+(sign-off run S7), but it misses setup by 20.7 ps at SS, has one open on a
+clock trunk net and eight undriven scan inputs, so it is not signed off
+(runs/eco.rst).
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -54,18 +56,21 @@ detail.
 | mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W5 |
 | line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W5 |
 
-The ECO database of run E6 (`make eco` at commit e2e4dea on W5's database,
-not signed off) against the same targets, from its final reports:
+The ECO database of run E9 (`make eco` at commit 9852baa on W5's database,
+not signed off) against the same targets, from its final reports and from
+sign-off run S7 (`signoff run signoff/dpd_reconf_eco.toml -j 6` on it):
 
-| target | required | ECO database, run E6 |
-|---|---|---|
-| setup at SS, extracted | slack 0 | -87.6 ps in functional mode; -171.0 ps in the flow's view with test_mode free |
-| hold at FF, extracted | slack 0 | +3.6 ps, without the early derate on SRAM checks |
-| clock insertion delay, SS / TT / FF | 350 ps | 350.0 ps (fails by a fraction of a ps) / 282.1 ps / 246.8 ps |
-| clock skew, SS / TT / FF | 80 ps | 73.4 / 63.0 / 58.0 ps |
-| SLVT share | at most 32% | 4.2% |
-| detailed route | 0 markers | 0 router markers |
-| cells added / moved / nets routed again | at most 800 / 800 / 3,800 (ECO goals) | 905 / 0 / 2,084 and 2,615 in the two rounds |
+| target | required | ECO database, run E9 | run |
+|---|---|---|---|
+| function | equal to the patched RTL | equiv passes, every register and output (scan_en held at 0) | S7 |
+| setup at SS, extracted | slack 0 | -20.7 ps in functional mode, 18 endpoints (sample_data[5] to u_regressor.term_i_part[0][17]); -70.4 ps in the flow's view with test_mode free | S7, E9 |
+| hold at FF, extracted | slack 0 | hold items of sign-off's slack check pass; +3.6 ps in the flow | S7, E9 |
+| clock insertion delay, SS / TT / FF | 350 ps | 349.0 / 281.0 / 245.7 ps | E9 |
+| clock skew, SS / TT / FF | 80 ps | 74.9 / 64.3 / 59.2 ps | E9 |
+| SLVT share | at most 32% | 4.3% | E9 |
+| detailed route | 0 markers | 0 router markers; lvs finds one open on clknet_1_0_0_clk | E9, S7 |
+| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | S7 |
+| cells added / moved / nets routed again | at most 800 / 800 / 3,800 (ECO goals) | 843 / 0 / 3,669 and 1,562 in the two rounds | E9 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -127,27 +132,28 @@ Open:
   minutes on this machine; nothing else that routes can share the machine
   with it.
 - The late change's ECO database is not signed off, and release 1.0 is not
-  made (runs/eco.rst). The ECO now runs in two rounds with the constraints'
-  own SRAM derates, links the 28 new flops into chains 0 and 7, fills each
-  room to half its area, and takes up the unchanged wires that pass over new
-  cells. Its route closed to 0 markers in run E6 (E4 and E5 stalled at 812
-  and 662), but the first round's repair timed the new nets on wire-load
-  models, and extraction of its route showed -877.6 ps of setup at SS on the
-  clip counter's logic and 45 slew misses. The repair round on extracted
-  parasitics is the second round of E6. It closed the route again but left
-  -171.0 ps of setup at SS in the flow's view (-87.6 ps in functional mode),
-  905 cells added against the goal of 800, and the latest SRAM clock pin at
-  350.0 ps, and its scan shift stopped on chain 0, whose scan input after
-  sample_data[7] the patch had moved to the gain stage, so the ECO database
-  is not closed. The script now keeps frozen flops' scan pins (not run).
-  Sign-off run S6 on it passed frozen, grid, crossings, bench, placement,
-  coverage and power, and failed lvs on one open clock trunk net that the
-  ECO had routed again and equiv on 43 registers behind the register
-  file's address decode (creg_rdata, gain_shift, clip_count), where the
-  patch found by simulation is not the patched RTL; it did not finish. Its misses stand in signoff/pending.
-  The next run times the new
-  nets on placement estimates, places the cells outside the rooms beside
-  what they drive, and repairs a second time after the repair's route.
+  made (runs/eco.rst). Its patch is now proved equal to the patched RTL by
+  sign-off's equivalence check (S7a before placement, S7 on E9's routed
+  database), after three faults of the patch script were found: the test
+  mode was held at 0, matches by signature alone took nets of another
+  fan-in, and no vector reached the sparse corners. E9 routed to 0 markers
+  and repaired twice on extraction, from -287.0 to -70.4 ps in the flow's
+  view, and ends at -20.7 ps in functional mode (E6: -87.6 ps), 843 cells
+  added against the goal of 800, the clock at 349.0 ps at SS. Still open on
+  E9's database: setup, the cells-added goal, one open on the clock trunk
+  net clknet_1_0_0_clk (the detailed router took up part of the trunk after
+  its rule was taken off, and left its branch to clkbuf_2_0_0_clk/A open,
+  in E6 and E9 alike; sign-off's lvs and parasitics checks find it), and
+  eight scan inputs that the patch left undriven when it removed their hold
+  buffers, so the scan shift simulation stops on chain 0 and sign-off's
+  structure check fails. The patch script no longer moves scan pins (its
+  patch passes structure and equiv before placement, S7b); that change and
+  a fix for the trunk open have not run through the ECO. The misses stand
+  in signoff/pending with their figures.
+- In S7 the bench, coverage, mutants and gate-level simulation checks read
+  the patched copy while `make final-checks-eco` was writing it again, and
+  failed on the frozen bench's files. Run S7c repeats those checks on the
+  finished copy.
 - The ECO configuration's goal for nets routed again was raised from 1,800
   to 3,800 after runs E4 and E5 showed that the wires over the new cells
   must be routed again, with the derivation in the configuration.

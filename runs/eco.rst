@@ -559,3 +559,62 @@ inputs and enables out of the loads that the cut moves. Built on W5's
 database, that patch removes no hold buffer (243 cells removed, 130 loads
 moved), and sign-off's structure check passes on it before placement (run
 S7b). It has not run through the ECO.
+
+Sign-off run S7 on E9's database
+--------------------------------
+
+Run S7 is ``signoff run signoff/dpd_reconf_eco.toml -j 6`` on E9's database
+at commit 3ce4986, 02:30 to 03:06 (2,124 s). Its verdict::
+
+    SIGNOFF FAIL dpd_reconf_eco (not signed off): 16 passed; failed: bench, coverage, mutants, gatesim, equiv, rtl, structure, routing, parasitics, constrained, goals, record; open: lvs, slack; not applicable: antenna, rebuilt, levels, faults
+
+Passed: lock, design, size, placement, crossings, frozen, grid, electrical,
+macros, corners, power, exceptions, clocks, sdc, ir and drc. The frozen
+check holds the ports, pins, pin order, outline and the M8, V8 and M9
+straps as frozen. Sign-off's drop on the ECO database passes its check
+(ir, 2 of 2 items).
+
+Equivalence now holds. The equiv check proved every register and output
+of the ECO netlist equal to the synthesized patched RTL and failed only on
+the pending row that S6 had left (``nothing fails under the pending row
+dpd_reconf_eco:equiv: remove the row``); the row is gone.
+
+The bench, coverage, mutants, gatesim and rtl failures are not the
+design's. ``make final-checks-eco`` started two seconds after S7 and wrote
+the patched copy again (its inputs had changed with the merge of the
+mutant checks), and S7 read the copy's configuration in those seconds, so
+those checks ran the frozen bench and the frozen RTL against the patched
+netlist (``tests/cases/expect_clip_d1,clip_d4,clip_saturate.hex is
+missing``, ``63 registers of the final netlist have no partner:
+clip_increment, gain_shift[0] ...``). Runs S7c (``--only
+lock,design,bench,coverage,mutants,gatesim``) and S7d (``--only
+lock,design,rtl``) repeat them on the finished copy.
+
+The rest are the database's misses, now in signoff/pending:
+
+==========================  ===================================================
+check                       E9's database
+==========================  ===================================================
+slack (open)                setup/func/SS -20.7 ps, sample_data[5]/QN to
+                            u_regressor.term_i_part[0][17]/D, 18 of 29,108
+                            endpoints; hold passes (+3.6 ps)
+lvs (open), routing,        clknet_1_0_0_clk open: clkbuf_2_0_0_clk/A on M1
+parasitics                  does not reach clkbuf_2_1_0_clk/A
+structure, constrained      eight scan inputs undriven and unconstrained
+                            (cap_data_reg[17], sample_data[12], five of
+                            u_solver.u_residual.entry[2] and one more)
+goals                       cells_added 843 (at most 800), nets_rerouted
+                            4,547 (at most 3,800)
+record                      no row for dpd_reconf_eco in runs/signoff.csv
+                            (the release run's --record)
+==========================  ===================================================
+
+The open is the same as S6's although E9 kept clock nets out of the
+crossing rip-up. The trunk's wires in E9's DEF lack the M5 and M4 branch
+that the frozen DEF has from (103.452, 81.084) down to (103.437, 69.372) um,
+and a part near (107.77, 98.99) um is drawn again in the default width, so
+the detailed router itself took up part of the trunk, whose non-default
+rule the script had taken off for the incremental global route, and did
+not reconnect the branch. The router counts no marker for an open. Not
+done: keeping the trunk's rule on for the detailed route, or putting the
+frozen wires of the trunk back after it; either needs a run.

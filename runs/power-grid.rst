@@ -155,6 +155,12 @@ Against the specification's 3% a rail, sign-off's figures leave 0.17 points
 reach 1.73% and 1.52% (I4), within the flow's aim of 2%, and the clock
 buffers at the banks' row ends take the block over it.
 
+On the late change's ECO database (run E9), sign-off's ir check gives
+2.8336% and 19.8 mV on VDD and 2.443% and 17.1 mV on VSS (run S7), both at
+the clock buffer of factor bank 2's SRAM, the frozen block's worst pin, and
+the power check 180.8 mW against W5's 180.75 mW. The change's 843 cells
+add about 0.1 mW and do not move the drop.
+
 Not run: a change of the macro currents or of the resistances, since the two
 analyses set the same values; the flow's analysis with per-cell power on the
 placed database, where no workload activity exists; and any dynamic drop.

@@ -68,6 +68,7 @@ sign-off run S7 (`signoff run signoff/dpd_reconf_eco.toml -j 6` on it):
 | clock insertion delay, SS / TT / FF | 350 ps | 349.0 / 281.0 / 245.7 ps | E9 |
 | clock skew, SS / TT / FF | 80 ps | 74.9 / 64.3 / 59.2 ps | E9 |
 | SLVT share | at most 32% | 4.3% | E9 |
+| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (sign-off ir, as frozen) | S7 |
 | detailed route | 0 markers | 0 router markers; lvs finds one open on clknet_1_0_0_clk | E9, S7 |
 | ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | S7 |
 | cells added / moved / nets routed again | at most 800 / 800 / 3,800 (ECO goals) | 843 / 0 / 3,669 and 1,562 in the two rounds | E9 |
@@ -185,8 +186,9 @@ Open:
   minutes) at commit f1274cc with an empty HOME and the machine otherwise
   idle. With the patched copy's bench added it passed in 1,289 s (21.5
   minutes) at commit 6445ed7, with an empty HOME, while the ECO's sign-off
-  run shared the machine; under load it goes over the 20 minutes aimed at,
-  and synthesis takes 6 to 9 minutes of it.
+  run shared the machine, and in 1,120 s (18.7 minutes) at commit d13d629,
+  with an empty HOME, beside sign-off runs S7 and S7c; under load it can go
+  over the 20 minutes aimed at, and synthesis takes 6 to 9 minutes of it.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed. The difference lies in where

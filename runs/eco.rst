@@ -587,8 +587,15 @@ those checks ran the frozen bench and the frozen RTL against the patched
 netlist (``tests/cases/expect_clip_d1,clip_d4,clip_saturate.hex is
 missing``, ``63 registers of the final netlist have no partner:
 clip_increment, gain_shift[0] ...``). Runs S7c (``--only
-lock,design,bench,coverage,mutants,gatesim``) and S7d (``--only
-lock,design,rtl``) repeat them on the finished copy.
+lock,design,bench,coverage,mutants,gatesim``, 2,392 s) and S7d (``--only
+lock,design,rtl``, 330 s) repeated them on the finished copy, and every one
+passed::
+
+    PASS  bench        16 of 16 items passed, 1479 s
+    PASS  coverage     3 of 3 items passed, 1479 s
+    PASS  gatesim      24 of 24 items passed, 1982 s
+    PASS  mutants      2 of 2 items passed, 2392 s
+    PASS  rtl          6 of 6 items passed, 330 s
 
 The rest are the database's misses, now in signoff/pending:
 

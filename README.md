@@ -151,10 +151,11 @@ Open:
   patch passes structure and equiv before placement, S7b); that change and
   a fix for the trunk open have not run through the ECO. The misses stand
   in signoff/pending with their figures.
-- In S7 the bench, coverage, mutants and gate-level simulation checks read
-  the patched copy while `make final-checks-eco` was writing it again, and
-  failed on the frozen bench's files. Run S7c repeats those checks on the
-  finished copy.
+- In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
+  read the patched copy while `make final-checks-eco` was writing it again,
+  and failed on the frozen bench's and RTL's files. Runs S7c and S7d
+  repeated them on the finished copy and all passed. A sign-off run must
+  not share the machine with a make target that writes the copy.
 - The ECO configuration's goal for nets routed again was raised from 1,800
   to 3,800 after runs E4 and E5 showed that the wires over the new cells
   must be routed again, with the derivation in the configuration.

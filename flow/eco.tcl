@@ -97,7 +97,11 @@ exec python3 scripts/eco_netlist.py \
 # global route stage of run G6, with the tree's trunk rule on. The clock nets keep
 # their wires, so their rule is taken off before it. It starts before the patch, so
 # that it takes up every net that the patch and the repair change.
-clock_rules_off
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -start_incremental
 
 # apply the patch

@@ -185,32 +185,6 @@ proc crossing_nets {snapshot} {
   return $found
 }
 
-# non-default rules off for the incremental global route, and back on for the detailed
-# route
-# With the clock trunk's rule off, the detailed router of runs E6 and E9 took up part
-# of clknet_1_0_0_clk, whose wires are drawn to that rule, and left its branch to
-# clkbuf_2_0_0_clk/A open (sign-off runs S6 and S7, lvs).
-proc clock_rules_off {} {
-  set ::clock_rules {}
-  foreach net [$::block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      dict set ::clock_rules [$net getName] $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-}
-
-proc clock_rules_on {} {
-  if {![info exists ::clock_rules]} {
-    return
-  }
-  dict for {name rule} $::clock_rules {
-    [$::block findNet $name] setNonDefaultRule $rule
-  }
-  puts "eco: rules back on [dict size $::clock_rules] clock nets"
-}
-
 # nets whose pins changed since a snapshot lose their wires and are routed again
 # A detailed route on a routed block can stop with DRT-1231 on a pin of a net that was
 # not touched (runs X2 to X4, in the router's 2nd iteration, on pins that pin access
@@ -250,7 +224,6 @@ proc route_changed {snapshot touched drc_file} {
   }
   puts "eco: [dict size $rerouted] nets to route again"
   global_route -end_incremental
-  clock_rules_on
   if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
     write_db $::eco_out/eco_groute.odb
     utl::warn FLW 94 "ECO_STOP=groute: stopped before detailed routing, $::eco_out/eco_groute.odb written"

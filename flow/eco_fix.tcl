@@ -32,7 +32,6 @@ set rerouted {}
 set violations 0
 set rounds {}
 for {set round 1} {$round <= 2} {incr round} {
-  clock_rules_off
   global_route -start_incremental
   set before_round [snapshot]
   repair_design -slew_margin 5 -cap_margin 5
@@ -54,7 +53,6 @@ for {set round 1} {$round <= 2} {incr round} {
   } else {
     puts "eco repair round $round: no cell changed and the route is clean; no route"
     global_route -end_incremental
-    clock_rules_on
     lappend rounds "round $round: no change"
     break
   }

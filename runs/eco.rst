@@ -625,3 +625,33 @@ rule the script had taken off for the incremental global route, and did
 not reconnect the branch. The router counts no marker for an open. Not
 done: keeping the trunk's rule on for the detailed route, or putting the
 frozen wires of the trunk back after it; either needs a run.
+
+Run E10: the first round with scan pins kept and the trunk's rule on
+--------------------------------------------------------------------
+
+Run E10 ran ``flow/eco.tcl`` alone at commit 5e96433 (8 threads, its
+outputs in a side folder) on W5's database, to try the two fixes that S7
+asked for before a whole ECO. Its patch moved no scan pin and removed no
+hold buffer (758 cells added, 243 removed, 130 loads moved, sixteen seeds
+passed), and the script put the six clock trunk nets' non-default rule
+back on after the incremental global route, for the detailed route. 4,073
+nets went to the route, 2,976 of them unchanged nets over changed cells.
+The router then stalled::
+
+    iteration     0     1     2     3     4     5
+    markers   10709   480   235    32    25    25
+
+Of the 25 markers after the 5th iteration, 15 are M1 and M2 spacing
+between the trunk nets' wires and the VDD and VSS rails, across the whole
+trunk (clk_regs, clknet_0_clk, clknet_0_clk_regs, clknet_port_clk,
+clknet_1_0_0_clk, clknet_1_1_0_clk), and 5 are M4 Rect Only on
+clknet_1_0_0_clk, at (103.49, 69.36) and (107.81, 98.98) um, the two places
+where E9's router took the trunk apart. The frozen trunk's wires, read with
+the rule on by a router that starts from the routed block, are flagged
+there and along the rails, so the rule on is not a fix, and the run was
+stopped after its 5th iteration. The script keeps E9's handling of the
+rules. A probe that lists the trunk nets' wire centres (a short OpenROAD
+session, not kept) shows that E9's first round already changed 12 shapes
+of clknet_1_0_0_clk and only that net. Next to try: the frozen trunk's
+wires put back after each route, with its rule, or the trunk's wires held
+where they are through the route.

@@ -110,6 +110,8 @@ E8   route started after repair,   eco      +4.8    .        .      .         . 
      stopped on DRT-0222
 E9   wire loads, two repair        eco      -70.4   -873     +3.6   .         0       .        .
      rounds on extraction
+E10  E9's first round, scan pins   eco      .       .        .      .         25      .        .
+     kept, trunk rule on, stopped
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -172,7 +174,8 @@ lvs failed on one open clock net (the same record). E7 and E8 give the
 first round's figures before it stopped, E7's after the patch and before
 the repair, E8's after the repair, both on placement estimates. E9's
 figures are those of its final database in the flow's view (test_mode
-free); in functional mode its setup is -20.7 ps (sign-off run S7). S7a and
+free); in functional mode its setup is -20.7 ps (sign-off run S7). E10's
+count is its router's after the 5th iteration, where it was stopped. S7a and
 S7b are sign-off's equiv (and structure) checks on patched databases
 before placement, S7 the whole sign-off run on E9's database and S7c its
 bench group again (Late change as an ECO, sections The patch's

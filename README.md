@@ -148,8 +148,11 @@ Open:
   eight scan inputs that the patch left undriven when it removed their hold
   buffers, so the scan shift simulation stops on chain 0 and sign-off's
   structure check fails. The patch script no longer moves scan pins (its
-  patch passes structure and equiv before placement, S7b); that change and
-  a fix for the trunk open have not run through the ECO. The misses stand
+  patch passes structure and equiv before placement, S7b, and E10's first
+  round placed it before its route was stopped) but has not run through a
+  whole ECO. Putting the trunk's
+  rule back on for the detailed route is not a fix: E10's router stalled
+  at 25 markers on the trunk's wires. The misses stand
   in signoff/pending with their figures.
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,

@@ -154,6 +154,11 @@ Open:
   rule back on for the detailed route is not a fix: E10's router stalled
   at 25 markers on the trunk's wires. The misses stand
   in signoff/pending with their figures.
+- The release run, one `make signoff RECORD=1` from an empty build/, has
+  not been started, since the ECO scripts changed in this session's runs.
+  It takes about 286 minutes for the frozen block, 140 for the ECO (E9) and
+  40 for the two sign-off runs, so it must start at a session's start and
+  resume in the same build at the same commit.
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,
   and failed on the frozen bench's and RTL's files. Runs S7c and S7d

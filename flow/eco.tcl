@@ -97,11 +97,18 @@ exec python3 scripts/eco_netlist.py \
 # global route stage of run G6, with the tree's trunk rule on. The clock nets keep
 # their wires, so their rule is taken off before it. It starts before the patch, so
 # that it takes up every net that the patch and the repair change.
+# The nets with the rule are the tree's trunk, held through every detailed route
+# (hold_nets).
+set held_net_names {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend held_net_names [$net getName]
     $net setNonDefaultRule NULL
   }
 }
+set handle [open $eco_out/held_nets.txt w]
+puts $handle [join $held_net_names "\n"]
+close $handle
 global_route -start_incremental
 
 # apply the patch
@@ -403,7 +410,9 @@ close $handle
 # repair saw -68.2 ps and the extraction after the route -877.6 ps. Placement
 # estimates cannot be used: the repair then estimates every net again (run E8 started
 # its repair at -543.5 ps against -142.8 ps before it) and, with the incremental
-# global route open, stopped on GRT-0703 in run E7.
+# global route open, stopped on GRT-0703 in run E7. The nets that the repair itself
+# makes or changes get the same wire loads, and the setup repair runs again on them
+# (repair_setup).
 # The margins stay under the frozen block's own worst slack, so that paths which the
 # change does not reach are left as they are, and the round on extracted parasitics
 # after the route mends what the estimates missed.
@@ -432,35 +441,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $eco_out/kept.spef
 }
 file delete $eco_out/kept.spef
-set wire_cap_per_um 0.173
 set loaded 0
 foreach name [read_lines $eco_out/changed_nets.txt] {
-  set net [$block findNet $name]
-  if {[$net getITermCount] < 2} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-  set sta_net [get_nets -quiet [$net getName]]
-  if {[llength $sta_net] == 1} {
-    set_load [expr {$length * $wire_cap_per_um}] $sta_net
-    incr loaded
-  }
+  incr loaded [hpwl_load [$block findNet $name]]
 }
 puts "wire loads on $loaded changed nets"
 set patched [timing_summary]
 puts "after the patch, before repair"
 puts [join $patched "\n"]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_setup 5 10
 repair_timing -hold -hold_margin 3
 set repaired [timing_summary]
 legalize $as_routed

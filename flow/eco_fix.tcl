@@ -20,6 +20,7 @@ puts [join $before "\n"]
 # first round started from -543.5 ps where the summary before it gave -142.8 ps, so
 # it estimates every net again and would not see the extraction.
 eco_open $eco_out/route.odb $eco_out/route.spef
+set held_net_names [read_lines $eco_out/held_nets.txt]
 set route_violations [drc_count $reports/eco_drc.rpt]
 set routed [snapshot]
 
@@ -34,8 +35,7 @@ set rounds {}
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set before_round [snapshot]
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 1 -repair_tns 100
+  repair_setup 1 5
   repair_timing -hold -hold_margin 1
   set repaired [timing_summary]
   legalize $before_round
@@ -141,7 +141,7 @@ set after [read_lines $reports/eco_after.txt]
 
 set rerouted_before [llength [read_lines $eco_out/rerouted_nets.txt]]
 set report [open $reports/eco.rpt w]
-puts $report "late change, extracted parasitics"
+puts $report "late change, extracted parasitics; the ECO's view holds the test mode at 0 (eco_view)"
 if {[file exists $before_report]} {
   puts $report "frozen block, from $before_report"
   foreach line [read_lines $before_report] {
@@ -156,6 +156,8 @@ puts $report "after repair (estimates on the new nets)"
 puts $report [join $repaired "\n"]
 puts $report "final"
 puts $report [join $after "\n"]
+puts $report "final, test mode free as in the frozen block's figures"
+puts $report [join [read_lines $reports/eco_after_test_free.txt] "\n"]
 dict for {kind count} $kinds {
   puts $report "cells_$kind $count"
 }

@@ -113,16 +113,21 @@ proc load_changed_nets {counts} {
 
 # slew and capacitance repair and setup repair, then setup repair again with wire
 # loads on the nets that they changed, at most three passes
+# The setup repair sizes, swaps flavors and pins and removes buffers, but neither
+# clones gates nor inserts buffers. The ECO's goal allows 800 added cells, the patch
+# takes 758 of them, and in run E11 the clones were what the wire loads undid: after
+# each pass the clones' nets read -93.7 and -123.7 ps where the repair had reached
+# +5.2 ps. Slew and capacitance repair and hold repair still insert buffers.
 proc repair_setup {margin design_margin} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     set counts [net_pin_counts]
     if {$pass == 1} {
       repair_design -slew_margin $design_margin -cap_margin $design_margin
     }
-    repair_timing -setup -setup_margin $margin -repair_tns 100
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_gate_cloning -skip_buffering
     set loaded [load_changed_nets $counts]
     set summary [timing_summary]
-    regexp {slow setup_wns_ps (\S+)} $summary -> wns
+    regexp {slow setup_wns_ps (-?[0-9.]+)} $summary -> wns
     puts "setup repair pass $pass: wire loads on $loaded nets that it made or changed, slow setup WNS $wns ps"
     if {$loaded == 0 || $wns >= 0} {
       break
@@ -147,6 +152,23 @@ proc snapshot {} {
 
 proc footprint {master_name} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
+
+# whether a cell stands as a snapshot gives it, up to its threshold voltage flavor
+# The platform's R, L and SL cells of one footprint have the same pins and routing
+# obstructions and differ only in their implant layers (their LEF macros compared with
+# the implant layers' names left out, all 212 of each flavor), so a cell that changed
+# only its flavor in place keeps its wires and the wires over it: in run E11 the
+# repair swapped 788 cells' flavor, and their nets and the nets over them would all
+# have been routed again.
+proc in_place {snapshot inst} {
+  set name [$inst getName]
+  if {![dict exists $snapshot $name]} {
+    return 0
+  }
+  lassign [dict get $snapshot $name] master location orient
+  return [expr {$location eq [$inst getLocation] && $orient eq [$inst getOrient]
+    && [footprint $master] eq [footprint [[$inst getMaster] getName]]}]
 }
 
 # legalize with every routed cell held where it is
@@ -211,15 +233,14 @@ proc crossing_nets {snapshot} {
   return $found
 }
 
-# boxes of the cells that are new, moved or resized since a snapshot, by row, widened
-# by a fifth of a site at both sides
+# boxes of the cells that are new, moved or resized to another footprint since a
+# snapshot, by row, widened by a fifth of a site at both sides
 proc changed_boxes {snapshot} {
   set row_height [ord::microns_to_dbu 0.27]
   set margin [ord::microns_to_dbu 0.054]
   set boxes {}
   foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[in_place $snapshot $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -418,8 +439,7 @@ proc release_nets {held} {
 # and the route runs again, at most three times.
 proc route_changed {snapshot touched drc_file} {
   foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[in_place $snapshot $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -28,6 +28,27 @@ set routed [snapshot]
 # The margins stay under the frozen block's worst setup slack.
 # A second round runs on the extraction of the first round's route where setup or hold
 # still fails there (run E6 ended at -171.0 ps after one round).
+# The rounds' setup repair is repair_setup without buffer removal. In run E12 the
+# second round's repair crashed in the buffer removal move (a segmentation fault in
+# Resizer::stitchTrees after EST-0026, a missing route to a new cell's pin), and no
+# round had removed a buffer.
+proc repair_setup_round {margin design_margin} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set counts [net_pin_counts]
+    if {$pass == 1} {
+      repair_design -slew_margin $design_margin -cap_margin $design_margin
+    }
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    set loaded [load_changed_nets $counts]
+    set summary [timing_summary]
+    regexp {slow setup_wns_ps (-?[0-9.]+)} $summary -> wns
+    puts "setup repair pass $pass: wire loads on $loaded nets that it made or changed, slow setup WNS $wns ps"
+    if {$loaded == 0 || $wns >= 0} {
+      break
+    }
+  }
+}
+
 set changed 0
 set rerouted {}
 set violations 0
@@ -35,7 +56,7 @@ set rounds {}
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set before_round [snapshot]
-  repair_setup 1 5
+  repair_setup_round 1 5
   repair_timing -hold -hold_margin 1
   set repaired [timing_summary]
   legalize $before_round

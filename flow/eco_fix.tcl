@@ -24,10 +24,15 @@ set held_net_names [read_lines $eco_out/held_nets.txt]
 set route_violations [drc_count $reports/eco_drc.rpt]
 set routed [snapshot]
 
-# repair and route, at most two rounds
+# repair and route, one round
 # The margins stay under the frozen block's worst setup slack.
-# A second round runs on the extraction of the first round's route where setup or hold
-# still fails there (run E6 ended at -171.0 ps after one round).
+# The loop can run a second round on the extraction of the first round's route, as
+# runs E6 and E9 did (E9: -75.9 ps after round 1, -70.4 ps after round 2, in the flow's
+# view). In run E12b the second round's incremental global route stopped with
+# GRT-0116 (congestion) after GRT-0304 on a new net whose guides no longer covered a
+# pin, in the same session as the first round's route, so one round runs until that
+# is understood.
+set max_rounds 1
 # The rounds' setup repair is repair_setup without buffer removal. In run E12 the
 # second round's repair crashed in the buffer removal move (a segmentation fault in
 # Resizer::stitchTrees after EST-0026, a missing route to a new cell's pin), and no
@@ -53,7 +58,7 @@ set changed 0
 set rerouted {}
 set violations 0
 set rounds {}
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $max_rounds} {incr round} {
   global_route -start_incremental
   set before_round [snapshot]
   repair_setup_round 1 5
@@ -78,7 +83,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   lappend rounds "round $round: $round_changed cells changed, [dict size $rerouted] nets routed in all, $violations markers"
-  if {$round == 2 || $violations > 0} {
+  if {$round == $max_rounds || $violations > 0} {
     break
   }
   # extraction of this round's route, in a session of its own

@@ -94,8 +94,22 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # rst_n and ring_rst_n are asserted without a clock and reach only the reset synchronizers
 # (and the test bypass). Each gets a zero input delay on its own clock so that its paths
 # are timed, is bounded like a crossing, and has no hold check.
+# In scan shift the test bypass carries both inputs to the whole synchronous reset of
+# their domains, so there the bound and the dropped hold check end at the first stages
+# of the reset synchronizers and of the ring's synchronizer of the core's reset state,
+# which the bypass also reaches (reset_to_synchronizers), and the other bypass paths
+# are timed as inputs of their clocks with setup and hold checked.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+if {$reset_to_synchronizers} {
+  # the bypass paths take the port budget's least input delay, 100 ps
+  set_input_delay {*}$core_outside -max 100 [get_ports rst_n]
+  set_input_delay {*}$ring_outside -max 100 [get_ports ring_rst_n]
+  set reset_synchronizers [get_pins {u_reset_core.u_sync.stage*/D u_reset_ring.u_sync.stage*/D u_ring.u_reset_sync.stage*/D}]
+  set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs -to $reset_synchronizers
+  set_false_path -hold -from $reset_inputs -to $reset_synchronizers
+} else {
+  set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
+  set_false_path -hold -from $reset_inputs
+}

@@ -10,5 +10,6 @@ set_case_analysis 0 [get_ports test_mode]
 # because scan_out leaves a functional flop.
 set scan_budget 100
 set crossing_bound 1111
+set reset_to_synchronizers 0
 set reset_bound 1111
 source constraints/common.tcl

@@ -9,5 +9,6 @@ set_case_analysis 1 [get_ports test_mode]
 
 set scan_budget 3000
 set crossing_bound 1111
+set reset_to_synchronizers 1
 set reset_bound 3000
 source constraints/common.tcl

@@ -655,3 +655,124 @@ session, not kept) shows that E9's first round already changed 12 shapes
 of clknet_1_0_0_clk and only that net. Next to try: the frozen trunk's
 wires put back after each route, with its rule, or the trunk's wires held
 where they are through the route.
+
+The clock trunk held through the route
+--------------------------------------
+
+The router takes up parts of a routed clock trunk when it repairs the wires
+around it, whatever the wire's type, and a special net is not routed at
+all: the router reads its special wires as fixed shapes. ``hold_nets`` in
+``flow/eco_common.tcl`` therefore gives each of the six trunk nets (the
+nets that carried the tree's non-default rule) its wire's shapes as special
+wires and makes it special for each detailed route, and ``release_nets``
+takes the special wires off afterwards and stops with FLW-99 unless the
+net's wire is shape for shape what it was. Three details came from a probe
+on a small routed block (the platform's gcd example, routed by the stock
+flow; ``tests/eco/hold_probe.tcl``), before any run on this block:
+
+- The router stopped on the held nets' global-route guides (DRT-0218), so
+  the guides of a held net are dropped.
+- When it writes its result, the router destroys every wire that is not of
+  type FIXED, special nets' wires too. With the wires left on their nets,
+  ``release_nets`` stopped with FLW-99 on the first held net, which is how
+  the check was seen to fail (the probe with ``HOLD_PROBE_BAD=1`` does the
+  same); the wire is now detached from its net for the route and attached
+  again after it.
+- With the pin access that the routed block had stored, the router crashed
+  writing the access points of the held nets' pins (a segmentation fault in
+  ``dbITerm::setAccessPoint``). Before the first route of a session, the
+  stored pin access is cleared, and the router computes it again for every
+  cell; a second route in the same session keeps the router's own.
+
+The probe then ran two rounds in one session, each routing 150 signal nets
+again around the six held clock nets: both ended with 0 markers, 0
+unrouted nets and every held wire unchanged.
+
+Run E11: stopped to take in two more changes
+--------------------------------------------
+
+Run E11 (``make eco`` at commit 216db27, 8 threads, alone, 05:07 to 05:28)
+was the first with the held trunk, the ECO's timing view with test_mode at
+0 (``eco_view``) and a setup repair that runs again with wire loads on the
+nets it made or changed (``repair_setup``). In the ECO's view the patch
+began at -420.1 ps at SS (E9's flow view: -554.6 ps). Each repair pass
+ended at +5.2 ps on its own figures, and each time the wire loads on the
+nets of its clones undid it: -93.7 ps after the first pass (86 nets loaded,
+17 gates cloned), -123.7 ps after the second (6 nets, 2 clones) and -20.6 ps
+after the third. The repair had also swapped the flavor of 788 cells in
+place, and since every changed cell's nets and the wires over it were
+routed again, 4,243 nets went to the route (3,143 of them unchanged nets
+over changed cells), against E9's 3,669 and the goal's 3,800. The run was
+stopped in the router's 0th iteration, and two changes went in:
+
+- A cell that changed only its threshold flavor in place counts as
+  unchanged for the route. The platform's R, L and SL macros of one
+  footprint have the same pins and routing obstructions; they differ only
+  in their implant layers (all 212 macros of each flavor compared with the
+  implant layers' names left out).
+- The setup repair neither clones gates nor inserts buffers. The goal
+  allows 800 added cells and the patch takes 758; slew, capacitance and
+  hold repair still insert buffers.
+
+Run E12: the trunk held, flavors kept in place
+----------------------------------------------
+
+Run E12 is ``make eco`` at commit f6fc8d8 (8 threads) on W5's database,
+alone on the machine from 05:29. Its first round took 3,293 s. The patch
+was E10's (758 cells added, 243 removed, sixteen seeds passed); the rooms
+took 215 (capture) and 20 (ring) cells and the other 523 were legalized
+near their pins, and the 28 new flops joined chains 5, 6 and 7. In the
+ECO's view the patch began at -420.1 ps at SS. The first round's repair
+inserted 18 buffers for slew, resized 1,142 cells (263 larger, 879 to
+another flavor in place), swapped pins on 96 and inserted 3 hold buffers,
+and ended at +5.5 ps after one pass (25 nets loaded, no second pass
+needed). With flavor swaps kept in place, 2,853 nets went to the route
+(1,734 of them unchanged nets over changed cells; E11 4,243, E9 3,669).
+The six trunk nets were held, the stored pin access was cleared, and the
+router closed in its 6th iteration::
+
+    iteration     0     1     2     3     4     5     6
+    markers   10273   400   170     5     1     1     0
+
+Every held net came out of the route with its wire shape for shape.
+
+The repair round then read the first extraction: -216.8 ps at SS in the
+ECO's view (-284.9 ps with test_mode free). Its worst path starts at a new
+flop of the gain stage's shift select, ``u_regressor.shift_i_copy[2]``
+(SDFHx1), whose output drives 32.2 fF with a slew of 513 ps, through the
+new logic to ``u_regressor.term_i_part[2][14]``. Round 1 inserted 23
+buffers for slew, resized 318 cells (124 larger, 194 flavors), swapped pins
+on 92 and inserted 5 hold buffers; 448 nets went to the route (388 over
+changed cells), which closed in its 3rd iteration (3630, 165, 46, 0), and
+its extraction read -29.8 ps at SS in the ECO's view.
+
+The second round's setup repair then crashed (E12, 07:09)::
+
+    [WARNING EST-0026] Missing route to pin eco_cell_267/A in net eco_net_92.
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+The buffer removal move had removed no buffer in any round, so the rounds'
+setup repair no longer tries it (commit 01b4838), and ``make eco`` ran the
+repair round again on E12's first round (E12b, from 07:29; the first
+round's inputs were unchanged, so make did not run it again). Its first
+round repeated E12's figure for figure (35 nets loaded, +2.5 ps, 448 nets
+routed, markers 3630 165 46 0, -29.8 ps extracted). The second round's
+repair resized 24 cells and swapped pins on 26 and reached +1.5 ps on its
+own figures; its incremental global route then stopped (08:12)::
+
+    [WARNING GRT-0304] Fail to restore routing segments from guides for net eco_net_92. The following pins are not covered: eco_cell_267/A .
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+E9's second round had routed in the same way. What differs is that the held
+trunk nets lose their guides for each route, and that the stored pin access
+is cleared; which of them, or the net that GRT-0304 names, brings the
+congestion has not been found. The repair now runs one round (commit
+9b53a12), and ``make eco`` started the repair round again as E12c at
+08:35. E12c did not finish: the machine was shut down during its round,
+and its build folder (W5's database among it) was lost with the machine,
+so none of its figures exists. The release run W6 (runs/signoff-run.rst)
+builds the frozen block again from an empty build/ and runs the same ECO
+scripts on it; its ECO stages are run E13.

@@ -218,22 +218,77 @@ endpoints from 47 startpoints, and the script stopped::
 
 The openroad session exited with status 1.
 
-Proposed change
----------------
+Narrowed in scan shift (run T5)
+-------------------------------
 
-The constraints are frozen with the block and were not changed. Two
-changes would make the reset exceptions match their reason, and neither
-has been run:
+The reset exceptions now end at the reset synchronizers' first stages in
+scan shift (``-to [get_pins {u_reset_core.u_sync.stage*/D
+u_reset_ring.u_sync.stage*/D u_ring.u_reset_sync.stage*/D}]``, the third
+added after run T5d below): shift.sdc sets
+``reset_to_synchronizers 1`` and the common part narrows both reset
+exceptions when it is set. The bypass paths are then timed as inputs of
+their clocks at the shift clock's 10 ns, with setup and hold checked. The
+functional mode keeps its exceptions as they were (``reset_to_synchronizers
+0``), since with test_mode at 0 they already cover only the first stages and
+the two bypass gate inputs, and the flow reads the functional constraints
+with scan_en and test_mode freed, so its constraints are the same commands
+as before and the frozen stages time the same paths.
 
-- narrow both reset exceptions to the first stages, ``-to [get_pins
-  {u_reset_core.u_sync.stage*/D u_reset_ring.u_sync.stage*/D}]``, so that
-  in scan shift the bypass paths are timed as inputs of their clocks
-  (10 ns) with setup and hold checked. Their hold margin in that case has
-  not been measured.
-- or keep the exceptions and write in their reason that in scan shift the
-  bypass carries both inputs to every synchronous reset, clock-gate enable
-  and transform bank address and enable of its domain, bounded at the
-  shift mode's 3,000 ps without a hold check.
+Run T5 read the narrowed constraints on W5's final database, which was
+built with the previous ones, from a scratch checkout:
+
+- ``scripts/exceptions.tcl`` in shift: 114 endpoints summed over the
+  exceptions, 57 distinct (13,860 before), and every exception covers only
+  what its reason names. The reset bound and its dropped hold check now
+  cover 2 endpoints each, the two first stages.
+- ``signoff run signoff/dpd_reconf.toml --only
+  slack,constrained,exceptions,crossings,sdc -j 2`` with its own output
+  folder::
+
+    PASS  crossings    5 of 5 items passed, 102 s
+    PASS  slack        36 of 36 items passed, 631 s
+
+  The run was stopped by its memory guard (available memory under 9 GB)
+  when run E11's detailed route grew, before constrained, exceptions and
+  sdc had reported.
+- T5b, the same with ``--only constrained,exceptions,sdc -j 3``::
+
+    PASS  exceptions   3 of 3 items passed, 1174 s
+    PASS  constrained  19 of 19 items passed, 1174 s
+    FAIL  sdc          20 of 21 items passed, 1174 s
+            fail input_delay/shift: ring_rst_n, rst_n: [0, 0] ns against the mean clock arrival at SS (min at most 0, max at least 0.1)
+
+  With the bypass paths timed, the reset inputs fall under the port budget
+  rule, whose input delays must reach at least 0.1 ns. In scan shift the
+  two reset inputs now take a maximum input delay of 100 ps, the rule's
+  least, against their clocks' mean arrival; their minimum stays 0, and the
+  functional mode keeps 0 for both. The reset bound to the first stages
+  (3,000 ps) then includes those 100 ps.
+- T5c, ``--only sdc -j 4`` with that change::
+
+    PASS  sdc          21 of 21 items passed, 750 s
+
+- T5d, ``--only slack`` with the 100 ps, failed its setup item in shift
+  at SS with -34.8 ps, on the path from rst_n to the first stage of
+  ``u_ring.u_reset_sync`` (its log was lost with the machine, so the
+  tool's line is not quoted here). The input delay put the path from rst_n
+  through the bypass to the ring's synchronizer of the core's reset state over the crossing bound (1,111
+  ps), which is the bound that applies once the reset bound no longer
+  reaches it. That synchronizer is a reset synchronizer as the reason
+  means it: its first stage is now in the list as well
+  (``u_ring.u_reset_sync.stage*/D``), so the reset bound of 3,000 ps
+  covers that path in shift.
+- T5e, the same checks and the script with the third synchronizer in the
+  list, was started on W5's database and stopped with the machine, before
+  any check had reported. Constrained and exceptions have not run with
+  the 100 ps input delay.
+
+The narrowed constraints with all three synchronizers are committed
+(45e0256). They change every frozen stage's inputs, so the frozen block is
+built again by the release run W6 (runs/signoff-run.rst), whose sign-off
+run is the first to judge them in full. Its stage figures must equal W5's
+(the functional constraints are the same commands); the release record
+gives that comparison.
 
 Not checked: the script reads the slow corner only, since which paths an
 exception covers does not depend on the corner. It does not judge whether

@@ -112,6 +112,18 @@ E9   wire loads, two repair        eco      -70.4   -873     +3.6   .         0 
      rounds on extraction
 E10  E9's first round, scan pins   eco      .       .        .      .         25      .        .
      kept, trunk rule on, stopped
+E11  trunk held, test_mode at 0,   eco      .       .        .      .         .       .        .
+     stopped in its route
+E12  flavors kept in place, no     eco      -29.8   -514     +1.5   .         0       .        .
+     clones; crashed in round 2
+E12b E12's repair round without    eco      -29.8   -514     +1.5   .         0       .        .
+     buffer removal; GRT-0116
+E12c one repair round; stopped by  eco      .       .        .      .         .       .        .
+     the machine's shutdown
+T5   exceptions narrowed in        final    .       .        .      .         .       .        .
+     shift, on W5's database
+W6   release run from an empty     signoff  .       .        .      .         .       .        .
+     build/ at 45e0256, running
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -191,3 +203,12 @@ parentheses, so it covers more than the reason says. T1 held scan_en at 1
 and missed the clock-gated registers. T4 read a scratch copy of the
 constraints with the ring_clk-to-clk bound widened and stopped on 4,067
 paths outside its reason.
+E11 and E12 to E12c are the ECO runs with the clock trunk held through the
+route (Late change as an ECO, sections The clock trunk held through the
+route, Run E11 and Run E12). E12's and E12b's figures are those of the
+extraction after their first repair round, in the ECO's view (test_mode
+at 0, the constraints' own SRAM derates); the hold figure is the fast
+corner's. T5 reads the narrowed reset exceptions on W5's database (Timing
+exceptions of the frozen block, section Narrowed in scan shift). W6 is the
+release run (Whole sign-off run, section Run W6); its row is filled from
+its stage reports.

@@ -327,3 +327,19 @@ The final checks of W5 pass::
 W5 is the one ``make signoff`` from an empty build/ that ends in SIGNOFF
 PASS with the final checks passing. Its hold figure of +1.5 ps is the SRAM
 data pin path read in run H1 (Worst paths and clock report of run F4).
+
+Run W6: the release run
+-----------------------
+
+Run W6 is ``make -j2 signoff RECORD=1`` in an empty build/ (a new cache
+folder on a new machine; W5's build was lost when the machine that held it
+was shut down), started at commit 45e0256 at 08:59 on 25 December, at the
+start of a session. Its inputs differ from W5's in the constraints (the
+reset exceptions narrowed in scan shift, Timing exceptions of the frozen
+block) and in the ECO's scripts; the frozen stage scripts and the RTL are
+W5's. With ``-j2`` the patched copy's two syntheses run beside the frozen
+block's stages. The frozen block to GDS took about 240 minutes of W5's
+286, and the ECO and the two sign-off runs take about three hours more, so
+the run is longer than the six hours a session has to land in; it is to
+be resumed in the same build at the same commit, and this record says
+where it stopped and where it resumed.

@@ -21,7 +21,11 @@ those of the earlier whole run W3 (F4 and the picture among them). Release
 with no router marker and its function is proved equal to the patched RTL
 (sign-off run S7), but it misses setup by 20.7 ps at SS, has one open on a
 clock trunk net and eight undriven scan inputs, so it is not signed off
-(runs/eco.rst).
+(runs/eco.rst). The later ECO runs E11 and E12 hold the clock trunk
+through the route and keep the scan inputs; none of them was finished and
+signed off. The release run W6, `make -j2 signoff RECORD=1` from an empty
+build/ at commit 45e0256, was started at 08:59 on 25 December
+(runs/signoff-run.rst).
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -133,8 +137,21 @@ Open:
   minutes on this machine; nothing else that routes can share the machine
   with it.
 - The late change's ECO database is not signed off, and release 1.0 is not
-  made (runs/eco.rst). Its patch is now proved equal to the patched RTL by
-  sign-off's equivalence check (S7a before placement, S7 on E9's routed
+  made (runs/eco.rst). Runs E11 and E12 (commits 216db27 and f6fc8d8) hold
+  the six clock trunk nets through every detailed route as special nets,
+  keep the scan inputs on their nets, time the repair with test_mode at 0
+  (E9's worst paths were capture paths through the reset bypass, which no
+  sign-off mode has), keep the wires of cells that changed only their
+  threshold flavor, and do not clone or buffer in their setup repair.
+  E12's first round routed to 0 markers with every trunk wire unchanged,
+  and its repair round on extraction ended at -29.8 ps at SS in the ECO's
+  view with 807 cells added (758 of them the patch) against the goal of
+  800. Its second repair round crashed in the buffer removal move, and
+  without that move (E12b) stopped on GRT-0116 in its incremental global
+  route, whose cause is not found, so the repair runs one round (commit
+  9b53a12). E12c, that one round, was stopped by the machine's shutdown,
+  and its build was lost. Run E9 before them: its patch is proved equal to
+  the patched RTL by sign-off's equivalence check (S7a before placement, S7 on E9's routed
   database), after three faults of the patch script were found: the test
   mode was held at 0, matches by signature alone took nets of another
   fan-in, and no vector reached the sparse corners. E9 routed to 0 markers
@@ -148,17 +165,18 @@ Open:
   eight scan inputs that the patch left undriven when it removed their hold
   buffers, so the scan shift simulation stops on chain 0 and sign-off's
   structure check fails. The patch script no longer moves scan pins (its
-  patch passes structure and equiv before placement, S7b, and E10's first
-  round placed it before its route was stopped) but has not run through a
-  whole ECO. Putting the trunk's
-  rule back on for the detailed route is not a fix: E10's router stalled
-  at 25 markers on the trunk's wires. The misses stand
-  in signoff/pending with their figures.
-- The release run, one `make signoff RECORD=1` from an empty build/, has
-  not been started, since the ECO scripts changed in this session's runs.
-  It takes about 286 minutes for the frozen block, 140 for the ECO (E9) and
-  40 for the two sign-off runs, so it must start at a session's start and
-  resume in the same build at the same commit.
+  patch passes structure and equiv before placement, S7b); E12's rounds
+  ran it, but no finished database of it has had the scan shift
+  simulation or a sign-off run. Putting the trunk's rule back on for the
+  detailed route is not a fix: E10's router stalled at 25 markers on the
+  trunk's wires. The misses stand in signoff/pending with their figures.
+- Release 1.0 is not made. Its run, W6, is `make -j2 signoff RECORD=1`
+  from an empty build/ at commit 45e0256, started at 08:59 on 25 December
+  at the start of a session (the machine that held W5's build was shut
+  down with it). It takes about 240 minutes to the frozen block's GDS, 110
+  to 140 for the ECO and 40 for the two sign-off runs, longer than the six
+  hours a session has to land, so it is to be resumed in the same build at
+  the same commit; runs/signoff-run.rst says where it stopped.
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,
   and failed on the frozen bench's and RTL's files. Runs S7c and S7d
@@ -167,11 +185,19 @@ Open:
 - The ECO configuration's goal for nets routed again was raised from 1,800
   to 3,800 after runs E4 and E5 showed that the wires over the new cells
   must be routed again, with the derivation in the configuration.
-- In scan shift the asynchronous-reset exceptions cover 13,806 endpoints
-  through the test bypass (run T2, runs/exceptions.rst), far more than their
-  written reason describes; narrowing them to the synchronizers' first
-  stages, or rewording the reason, changes the constraints and so every
-  stage of the frozen block, and has not been done.
+- In scan shift the asynchronous-reset exceptions covered 13,806 endpoints
+  through the test bypass (run T2, runs/exceptions.rst), more than their
+  written reason. From commit 45e0256 they end at the reset synchronizers'
+  first stages in scan shift, where the other bypass paths are timed with
+  a 100 ps input delay, and the functional mode keeps its exceptions, so
+  the flow's constraints are the same commands. On W5's database (run T5)
+  the script found 57 distinct excepted endpoints in shift, every one
+  within its reason, and sign-off's crossings, slack, exceptions,
+  constrained and sdc checks passed, slack, exceptions and constrained
+  before the 100 ps input delay; with it, slack failed on the ring's
+  synchronizer of the core's reset state (T5d), which is now in the list.
+  The whole set has not yet been judged; the release run W6 is the first
+  sign-off run with it.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps

@@ -1,8 +1,10 @@
 Timing exceptions of the frozen block
 =====================================
 
-The constraints of both modes read the same six path exceptions from the
-common part of the constraints: a bounded delay (``set_max_delay
+The constraints of both modes read six path exceptions from the common
+part of the constraints (until commit 45e0256 the same six; since then the
+reset pair of scan shift ends at the reset synchronizers, section Narrowed
+in scan shift): a bounded delay (``set_max_delay
 -ignore_clock_latency``) and a dropped hold check (``set_false_path -hold``)
 on each direction between clk and ring_clk, and the same pair from the
 asynchronous reset inputs rst_n and ring_rst_n. Their written reasons are:
@@ -283,12 +285,34 @@ built with the previous ones, from a scratch checkout:
   any check had reported. Constrained and exceptions have not run with
   the 100 ps input delay.
 
+Run T6 is ``scripts/exceptions.tcl`` in both modes on the frozen database
+of the release run W6 (runs/signoff-run.rst), which was built with the
+narrowed constraints (commit 45e0256), one mode a session, each in under
+90 s. Both modes pass the script's check: in shift 116 endpoints summed
+over the six path exceptions, 57 distinct; in func 116 summed, 59
+distinct, as in T3. In shift the reset bound and its dropped hold check
+now cover three endpoints each (build/exceptions/shift.rpt)::
+
+    shift: set_max_delay -from {ring_rst_n rst_n} -to {u_reset_core.u_sync.stage$_DFF_P_/D u_reset_ring.u_sync.stage$_DFF_P_/D u_ring.u_reset_sync.stage$_DFF_P_/D} 3000.0000
+      reason: rst_n and ring_rst_n reach only the reset synchronizers (and the test bypass)
+      endpoints 3, startpoints 2: ring_rst_n rst_n
+      at the reset synchronizers 2, at gates that case analysis holds 0, through the test bypass 1
+      with test_mode at 0: 2 endpoints, u_reset_core.u_sync.stage$_DFF_P_/D u_reset_ring.u_sync.stage$_DFF_P_/D
+      outside the reason: 0
+
+The two crossing bounds cover 21 (clk to ring_clk) and 34 (ring_clk to
+clk) endpoints in both modes, each within its reason.
+
 The narrowed constraints with all three synchronizers are committed
-(45e0256). They change every frozen stage's inputs, so the frozen block is
-built again by the release run W6 (runs/signoff-run.rst), whose sign-off
-run is the first to judge them in full. Its stage figures must equal W5's
-(the functional constraints are the same commands); the release record
-gives that comparison.
+(45e0256). They change every frozen stage's inputs, so the frozen block was
+built again from an empty build/ by the release run W6
+(runs/signoff-run.rst). Its stage figures and its layout picture are W5's,
+since the functional constraints are the same commands. Sign-off run S9 on
+that database passed all 28 checks that W5 passed, crossings, slack,
+constrained, sdc and exceptions among them, and failed only its record
+check, because sign-off now counts 234 excepted endpoints (27,840 in W5)
+and 12 exceptions (10), against the row of runs/signoff.csv that W5
+recorded. The release run records the new row.
 
 Not checked: the script reads the slow corner only, since which paths an
 exception covers does not depend on the corner. It does not judge whether

@@ -122,8 +122,11 @@ E12c one repair round; stopped by  eco      .       .        .      .         . 
      the machine's shutdown
 T5   exceptions narrowed in        final    .       .        .      .         .       .        .
      shift, on W5's database
-W6   release run from an empty     signoff  .       .        .      .         .       .        .
-     build/ at 45e0256, running
+W6   release run from an empty     signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+     build/ at 45e0256; frozen
+     stages as W5, S9 on them
+T6   exceptions of W6's frozen     final    .       .        .      .         .       .        .
+     database, both modes
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -210,5 +213,8 @@ extraction after their first repair round, in the ECO's view (test_mode
 at 0, the constraints' own SRAM derates); the hold figure is the fast
 corner's. T5 reads the narrowed reset exceptions on W5's database (Timing
 exceptions of the frozen block, section Narrowed in scan shift). W6 is the
-release run (Whole sign-off run, section Run W6); its row is filled from
-its stage reports.
+release run (Whole sign-off run, section Run W6); its row gives the frozen
+database's figures from its finish report and sign-off run S9 on it (hold:
+sign-off's figure), and its ECO stages are run E13. T6 runs
+scripts/exceptions.tcl on W6's frozen database with the narrowed
+constraints (Timing exceptions of the frozen block).

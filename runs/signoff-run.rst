@@ -343,3 +343,64 @@ block's stages. The frozen block to GDS took about 240 minutes of W5's
 the run is longer than the six hours a session has to land in; it is to
 be resumed in the same build at the same commit, and this record says
 where it stopped and where it resumed.
+
+The frozen block to GDS took 227 minutes (12:46). Stage times from
+build/flow/reports/times.txt, in seconds: synthesis 403, floorplan to
+placement 315, tree 388, global route 4,441, detailed route 3,783, fix
+4,049, finish 223, picture 7, GDS 19. The patched copy's two syntheses ran
+beside the frozen synthesis (414 s for the one that keeps the cut wires,
+408 s for the frozen script's). W5's build was lost with its machine, so
+its stage reports could not be compared file by file; what was compared is
+every figure that the records give of W5's stages, and the layout picture:
+
+- place.rpt: WNS -0.2 ps, TNS -0.2 ps, 112,868 cells, 14,861.8 um2, as P12;
+- cts.rpt: -15.1 / -26.1 ps, fast hold +9.3 ps, 120,468 cells, and the tree
+  report's 72.1 ps of skew at SS, as C9;
+- groute.rpt: overflow 0, -44.5 ps before and -20.4 ps after repair, as G10;
+- route.rpt: 0 markers and 0 unrouted nets, as R6;
+- the fix stage: 11 slew buffers, 73 cells resized, 285 hold buffers,
+  router markers 26827 3023 1587 37 10 10 6 3 3 0, 0 unrouted nets,
+  -57.8 ps before and +5.9 ps after at SS, fast hold -4.5 before and +10.4
+  after, 127,969 cells, as X8 and X9;
+- finish.rpt and finish_clock.rpt: +5.9 ps at SS and +10.4 ps hold at FF,
+  clock insertion 346.4, 278.9 and 243.9 ps and skew 72.1, 59.9 and 55.0
+  ps at SS, TT and FF, as F5;
+- build/flow/reports/final.png is byte for byte runs/final.png, the
+  picture of F4 that W5 wrote again (``cmp``).
+
+The narrowed constraints therefore left the frozen database as it was.
+
+Sign-off run S9 judged W6's frozen database while the ECO's first round
+ran: ``signoff run signoff/dpd_reconf.toml -j 6`` with its own output
+folder, started at 12:47 and ended at 13:20 (32.7 minutes). The ECO's
+session was stopped (SIGSTOP) from 13:00 to 13:20, when its detailed
+route had grown past 14 GB, so that the two would not share memory, and
+went on afterwards. Every check that W5 passed passed again, with the
+narrowed constraints::
+
+    PASS  crossings    5 of 5 items passed, 398 s
+    PASS  slack        36 of 36 items passed, 925 s
+    PASS  constrained  19 of 19 items passed, 1304 s
+    PASS  sdc          21 of 21 items passed, 1304 s
+    PASS  exceptions   3 of 3 items passed, 1304 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 234, recorded as 27840 (within 0.02)
+            fail exceptions: 12, recorded as 10 (within 0.02)
+    figures: bench_row_cycles=465 synth_cells=1.0238e+05 die_area_um2=51098 core_area_um2=49045 cell_area_um2=16350 wire_length_um=9.474e+05 power_mw=180.75 period_ns=1.111 setup_slack_ns=0.0059 hold_slack_ns=0.001484 timed_endpoints=58268 exceptions=12 excepted_endpoints=234 max_delays_ns=4.111
+    SIGNOFF FAIL dpd_reconf (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one failure is the record check, which holds the run's figures to
+runs/signoff.csv: the narrowed exceptions cover 234 endpoints where W5's
+covered 27,840, and sign-off counts 12 exceptions where it counted 10
+(its exceptions check reads "0 of 12 exceptions have no reason": the
+constraints now hold the narrowed pair of scan shift beside the functional
+pair). Every other figure equals W5's. The release run's own sign-off of the frozen block writes that row
+again with ``--record``, which is how the record is meant to change; S9
+did not record. The other 28 checks passed, among them slack, equiv,
+lvs, drc, routing, ir, mutants and goals.
+
+Run V4 built the frozen database's hand-off views in W6's build while the
+ECO ran (``make views-one`` with two jobs, 251 s, the database named by a
+link so that make would not look at the frozen stages). Its views check
+passed with V2's report line for line, the shift mode's narrowed SDC
+among them.

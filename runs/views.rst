@@ -53,3 +53,11 @@ database's report is the same but for the clock-to-output arcs, which are
 cw_data[0] at 4.0 fF), since the ports, pins and outline are as frozen.
 The ECO database's views are the hand-off views of a database that is not
 signed off (Late change as an ECO, run E9).
+
+Run V4 built the frozen database's views in the build of the release run
+W6 (commit 45e0256, with the reset exceptions narrowed in scan shift),
+while W6's ECO ran: ``make views-one`` with two jobs on W6's frozen
+database, 251 s in all (netlist 27, ss 109, tt 104, ff 109, func 57,
+shift 55, checks 20 s). Its views check passed with V2's report line for
+line; check_shift.rpt read the narrowed shift SDC back. The ECO database's
+views in W6's build have not been built yet.

@@ -24,8 +24,10 @@ clock trunk net and eight undriven scan inputs, so it is not signed off
 (runs/eco.rst). The later ECO runs E11 and E12 hold the clock trunk
 through the route and keep the scan inputs; none of them was finished and
 signed off. The release run W6, `make -j2 signoff RECORD=1` from an empty
-build/ at commit 45e0256, was started at 08:59 on 25 December
-(runs/signoff-run.rst).
+build/ at commit 45e0256, with the reset exceptions narrowed in scan
+shift, rebuilt the frozen block with W5's figures and W5's layout picture
+byte for byte, and sign-off run S9 on it passed every check that W5
+passed; W6 is not finished (runs/signoff-run.rst).
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -39,7 +41,11 @@ from an empty build/ at commit f696103 (synthesis, placement P12, clock tree
 C9, global route G10, detailed route R6, post-route repair X9, finish F5,
 sign-off W5). Its stage reports are the same files as those of run W3's
 stages P11 to F4, whose records (runs/) the rows cite where they give more
-detail.
+detail. The release run W6 built the frozen block again from an empty
+build/ at commit 45e0256 with the narrowed reset exceptions; every stage
+figure and the finish report above came out the same, and its sign-off
+run S9 read the same slack, hold, IR drop (2.83% VDD, 2.44% VSS) and
+figures but for the exception counts (runs/signoff-run.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -120,6 +126,19 @@ Closed:
   and skew, feed points, the ring's chain and the reset lengths. Runs V1
   and V2 built them on the databases of F4 and of W5's F5, and their check
   passed (runs/views.rst).
+- The timing exceptions, each counted by mode with the registers and pins
+  it covers (runs T2, T3 and T6, runs/exceptions.rst). In scan shift the
+  asynchronous-reset exceptions covered 13,806 endpoints through the test
+  bypass (T2), more than their written reason; from commit 45e0256 they end
+  at the reset synchronizers' first stages in scan shift, where the other
+  bypass paths are timed with a 100 ps input delay, and the functional
+  mode keeps its exceptions, so the flow's constraints are the same
+  commands. On W6's frozen database the script finds 116 endpoints summed
+  and 57 distinct in shift, every one within its reason (T6), and sign-off
+  run S9 passes crossings, slack, constrained, sdc and exceptions with
+  them; its record check fails until the release run records the new
+  figures (234 excepted endpoints and 12 exceptions, against W5's 27,840
+  and 10).
 
 Open:
 
@@ -173,10 +192,11 @@ Open:
 - Release 1.0 is not made. Its run, W6, is `make -j2 signoff RECORD=1`
   from an empty build/ at commit 45e0256, started at 08:59 on 25 December
   at the start of a session (the machine that held W5's build was shut
-  down with it). It takes about 240 minutes to the frozen block's GDS, 110
-  to 140 for the ECO and 40 for the two sign-off runs, longer than the six
-  hours a session has to land, so it is to be resumed in the same build at
-  the same commit; runs/signoff-run.rst says where it stopped.
+  down with it). The frozen block took 227 minutes to GDS, with every
+  stage figure that the records give of W5 and the same layout picture;
+  the ECO's stages (run E13) followed. It is longer than the six hours a
+  session has to land in, so it is to be resumed in the same build at the
+  same commit; runs/signoff-run.rst says where it stopped.
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,
   and failed on the frozen bench's and RTL's files. Runs S7c and S7d
@@ -185,19 +205,6 @@ Open:
 - The ECO configuration's goal for nets routed again was raised from 1,800
   to 3,800 after runs E4 and E5 showed that the wires over the new cells
   must be routed again, with the derivation in the configuration.
-- In scan shift the asynchronous-reset exceptions covered 13,806 endpoints
-  through the test bypass (run T2, runs/exceptions.rst), more than their
-  written reason. From commit 45e0256 they end at the reset synchronizers'
-  first stages in scan shift, where the other bypass paths are timed with
-  a 100 ps input delay, and the functional mode keeps its exceptions, so
-  the flow's constraints are the same commands. On W5's database (run T5)
-  the script found 57 distinct excepted endpoints in shift, every one
-  within its reason, and sign-off's crossings, slack, exceptions,
-  constrained and sdc checks passed, slack, exceptions and constrained
-  before the 100 ps input delay; with it, slack failed on the ring's
-  synchronizer of the core's reset state (T5d), which is now in the list.
-  The whole set has not yet been judged; the release run W6 is the first
-  sign-off run with it.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps

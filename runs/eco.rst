@@ -776,3 +776,32 @@ and its build folder (W5's database among it) was lost with the machine,
 so none of its figures exists. The release run W6 (runs/signoff-run.rst)
 builds the frozen block again from an empty build/ and runs the same ECO
 scripts on it; its ECO stages are run E13.
+
+Run E13: the ECO stages of the release run W6
+---------------------------------------------
+
+Run E13 is the ECO part of the release run W6 (``make -j2 signoff
+RECORD=1`` at commit 45e0256, runs/signoff-run.rst), on W6's frozen
+database, which has W5's figures. Its scripts are those of E12c: E12's
+first round (commit f6fc8d8) and one repair round on extraction (commit
+9b53a12). The first round ran from 12:46 to 13:50 (3,703 s, of which its
+detailed route was stopped for 20 minutes while sign-off run S9 read the
+frozen database) and repeated E12's first round figure for figure: the
+patch of 758 added and 243 removed cells with 28 registers, 215, 20 and
+523 cells in the capture room, the ring room and near their pins, the 28
+new flops linked into chains 5, 6 and 7, -420.1 ps at SS before repair and
++5.5 ps after it on estimates (18 slew buffers in 8 nets, 1,142 cells
+resized: 263 larger and 879 to another flavor in place, 3 hold buffers),
+2,853 nets routed again, 1,734 of them unchanged nets over changed cells,
+the six trunk nets held, and the router's markers by iteration::
+
+    10273   400   170     5     1     1     0
+
+Of the patch's 758 cells, 157 are inverters (150 INVx1, 7 INVx2), and no
+two of them invert the same net. 84 of them invert a net of the frozen
+database of which the database has no inverted copy, and 22 follow a new flop's QN (the scan
+flop SDFHx1 has no Q output); the rest follow new gates. The patch script
+matches the new netlist's nets to the database's by their simulated
+values and adds what it cannot match, so an inversion is kept as a cell
+wherever no net of that polarity exists. The goal of 800 added cells
+leaves 42 for the repairs after the patch's 758.

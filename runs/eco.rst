@@ -805,3 +805,52 @@ matches the new netlist's nets to the database's by their simulated
 values and adds what it cannot match, so an inversion is kept as a cell
 wherever no net of that polarity exists. The goal of 800 added cells
 leaves 42 for the repairs after the patch's 758.
+
+The repair round (``eco_fix``, 13:50 to 14:28, 2,262 s) repeated E12b's
+first round as well: the extraction of the first round's route read
+-216.8 ps at SS in the ECO's view; the round inserted 23 slew buffers in
+12 nets, resized 318 cells (124 larger, 194 flavors in place) and inserted
+5 hold buffers, reached +2.5 ps on its own figures with wire loads on 35
+nets, routed 448 nets again (markers 3630, 165, 46, then 0), and the final
+database's extraction reads (build/eco/reports/eco.rpt)::
+
+    final
+    slow setup_wns_ps -29.8
+    slow setup_tns_ps -514.2
+    fast hold_wns_ps 1.5
+    final, test mode free as in the frozen block's figures
+    slow setup_wns_ps -203.1
+    cells_added 807
+    cells_resized 833
+    cells_moved 0
+    cells_removed 243
+    nets_routed_eco 2853
+    nets_routed_repair 448
+    drc_violations 0
+    unrouted_nets 0
+
+The finish reports give the clock's insertion as 347.1, 279.5 and 244.4 ps
+and its skew as 72.1, 59.9 and 54.9 ps at SS, TT and FF (13,614 clk
+sinks, 28 more than frozen), and an SLVT share of 4.4%. Fill, GDS, picture
+and reports took 201 s.
+
+The worst path at SS in the ECO's view (build/eco/reports/eco_setup.rpt)
+starts at the frozen flop ``sample_data[3]``, an SDFHx1 whose QN now
+drives 15.7 fF (the patch hung new gates on it) with a slew of 246 ps and
+a delay of 187 ps, and passes the new gate ``eco_cell_38`` (OAI21x1, the
+largest OAI21, driving 14 loads and 18.8 fF in 93 ps) on its way through
+the gain stage to ``u_regressor.term_i_part[0][17]``: -29.8 ps, and the
+next endpoints of the same start within 3 ps. E12's worst path before its
+repair round also started at an SDFHx1 (``u_regressor.shift_i_copy[2]``,
+32.2 fF). No repair of E13 resized a flop (eco_instances.rpt lists no
+resized SDF cell), and the cause is in the settings: the flow's cell list
+that no step may use, which the ECO's sessions set too (``set_dont_use
+$::dont_use`` in eco_open), holds ``SDF*``, so the repair cannot take
+SDFHx1 to SDFHx2, x3 or x4, which the platform has. The setup repair also
+inserts no buffers, so a new gate such as eco_cell_38 keeps its fanout.
+Freeing SDFHx2 to SDFHx4 for the ECO's repair is the change that these two
+paths point to; it has not been run.
+
+The sign-off runs of both databases began at 14:28 and were stopped with
+the session, before either reported; the release run is to be
+resumed there (runs/signoff-run.rst).

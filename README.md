@@ -83,6 +83,17 @@ sign-off run S7 (`signoff run signoff/dpd_reconf_eco.toml -j 6` on it):
 | ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | S7 |
 | cells added / moved / nets routed again | at most 800 / 800 / 3,800 (ECO goals) | 843 / 0 / 3,669 and 1,562 in the two rounds | E9 |
 
+Run E13, the ECO stages of the release run W6 (commit 45e0256, on W6's
+frozen database), gives from its final reports, before any sign-off run
+on it: setup -29.8 ps at SS in the ECO's view (test_mode at 0, TNS -514.2
+ps), hold +1.5 ps at FF, clock insertion 347.1 / 279.5 / 244.4 ps and skew
+72.1 / 59.9 / 54.9 ps at SS / TT / FF, SLVT 4.4%, 0 router markers and 0
+unrouted nets, the six clock trunk nets unchanged through both routes,
+807 cells added (758 of them the patch), 0 moved, and 2,853 and 448 nets
+routed again in its two routes (runs/eco.rst, section Run E13). Its
+sign-off run has not reported; the pending rows (signoff/pending) are
+still those of E9's sign-off run S7.
+
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
 `scripts/finish_figures.sh` holds them to the targets.
@@ -169,7 +180,11 @@ Open:
   without that move (E12b) stopped on GRT-0116 in its incremental global
   route, whose cause is not found, so the repair runs one round (commit
   9b53a12). E12c, that one round, was stopped by the machine's shutdown,
-  and its build was lost. Run E9 before them: its patch is proved equal to
+  and its build was lost; E13, the release run's ECO stages, ran it again
+  and ended at -29.8 ps. Its worst path starts at a frozen SDFHx1 that the
+  patch loads with 15.7 fF (187 ps), and no repair resized a flop, since
+  the cell list that no step may use holds SDF*: freeing SDFHx2 to SDFHx4
+  for the ECO's repair is the next change, not yet run. Run E9 before them: its patch is proved equal to
   the patched RTL by sign-off's equivalence check (S7a before placement, S7 on E9's routed
   database), after three faults of the patch script were found: the test
   mode was held at 0, matches by signature alone took nets of another

@@ -399,6 +399,16 @@ again with ``--record``, which is how the record is meant to change; S9
 did not record. The other 28 checks passed, among them slack, equiv,
 lvs, drc, routing, ir, mutants and goals.
 
+The ECO's stages (run E13, Late change as an ECO) followed from 12:46:
+the first round 3,703 s (20 minutes of it stopped for S9), the repair
+round 2,262 s, picture 8 s, GDS 21 s and reports 172 s, to 14:28. The two
+sign-off runs started side by side at 14:28. The session had to land
+within six hours of its start (08:57), so W6 was stopped there, during
+both sign-off runs and before the final checks; every stage before them
+is finished in its build (/var/cache/dpd/rel1). It is to be resumed with
+the same command in the same build, with no input of a stage changed, so
+that make runs only the two sign-off runs and the final checks.
+
 Run V4 built the frozen database's hand-off views in W6's build while the
 ECO ran (``make views-one`` with two jobs, 251 s, the database named by a
 link so that make would not look at the frozen stages). Its views check

@@ -414,3 +414,23 @@ ECO ran (``make views-one`` with two jobs, 251 s, the database named by a
 link so that make would not look at the frozen stages). Its views check
 passed with V2's report line for line, the shift mode's narrowed SDC
 among them.
+
+Before the stop (14:48), W6's sign-off run of the ECO database (S10) had
+reported five checks::
+
+    PASS  size         2 of 2 items passed, 47 s
+    FAIL  structure    6 of 7 items passed, 52 s
+            fail pending/*: nothing fails under the pending row dpd_reconf_eco:structure: remove the row
+    PASS  equiv        6 of 6 items passed, 360 s
+    PASS  frozen       7 of 7 items passed, 993 s
+
+so E13's database has its scan inputs driven (the structure check itself
+passes; its pending row, written for E9's undriven inputs, was removed),
+its function equals the patched RTL, and its ports, pins, outline and M8
+to M9 straps are the frozen block's. The frozen block's sign-off run had
+passed bench, crossings, coverage, placement, parasitics, slack, corners
+and power again. Both were stopped there with the make run, and neither
+recorded anything. The slack and cells-added pending rows now give E13's
+figures; the lvs, routing, parasitics, constrained and nets-rerouted rows
+still give E9's misses, which the resumed sign-off run is to confirm or
+remove.

@@ -91,8 +91,11 @@ ps), hold +1.5 ps at FF, clock insertion 347.1 / 279.5 / 244.4 ps and skew
 unrouted nets, the six clock trunk nets unchanged through both routes,
 807 cells added (758 of them the patch), 0 moved, and 2,853 and 448 nets
 routed again in its two routes (runs/eco.rst, section Run E13). Its
-sign-off run has not reported; the pending rows (signoff/pending) are
-still those of E9's sign-off run S7.
+sign-off run (S10, in W6) was stopped with the session after its size,
+equiv and frozen checks had passed and its structure check had found the
+scan inputs driven; signoff/pending gives E13's slack and cells-added
+misses, and its lvs, routing, parasitics, constrained and nets-rerouted
+rows are still E9's, to be confirmed or removed by the resumed run.
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and

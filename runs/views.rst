@@ -59,5 +59,16 @@ W6 (commit 45e0256, with the reset exceptions narrowed in scan shift),
 while W6's ECO ran: ``make views-one`` with two jobs on W6's frozen
 database, 251 s in all (netlist 27, ss 109, tt 104, ff 109, func 57,
 shift 55, checks 20 s). Its views check passed with V2's report line for
-line; check_shift.rpt read the narrowed shift SDC back. The ECO database's
-views in W6's build have not been built yet.
+line; check_shift.rpt read the narrowed shift SDC back.
+
+Run V5 built the ECO database's views in W6's build after its ECO (run
+E13), before W6's sign-off runs were resumed, with no input changed:
+``make views-one VIEWS_DB=build/eco/final.odb VIEWS_NAME=eco`` with two
+jobs, 506 s of steps (netlist 29, ss 124, tt 119, ff 108, func 54, shift
+54, checks 18 s). Its views check passed. check_func.rpt and
+check_shift.rpt are the frozen views' (V4) line for line, and check.rpt is
+too but for the clock-to-output arcs, 0.3 ps later at each corner (503.5,
+375.3 and 305.6 ps to cw_data[0] at 4.0 fF); the abstract has the frozen
+die, 185 pins and 58 M9 straps of each supply. The ECO database of E13 is
+not signed off (Late change as an ECO, run E13, and the README's open
+items), so these are the hand-off views of a database with open items.

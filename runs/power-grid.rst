@@ -161,6 +161,12 @@ the clock buffer of factor bank 2's SRAM, the frozen block's worst pin, and
 the power check 180.8 mW against W5's 180.75 mW. The change's 843 cells
 add about 0.1 mW and do not move the drop.
 
+On the ECO database of run E13 (the release run W6's), sign-off run S11
+gives the same drop: 2.8336% and 19.8 mV on VDD and 2.443% and 17.1 mV on
+VSS, at the same clock buffer, with 180.83 mW in the power check against
+the frozen block's 180.75 mW (S9 on W6's frozen database). The ECO uses
+94% of the 3% budget on VDD and 81% on VSS, as the frozen block does.
+
 Not run: a change of the macro currents or of the resistances, since the two
 analyses set the same values; the flow's analysis with per-cell power on the
 placed database, where no workload activity exists; and any dynamic drop.

@@ -434,3 +434,104 @@ recorded anything. The slack and cells-added pending rows now give E13's
 figures; the lvs, routing, parasitics, constrained and nets-rerouted rows
 still give E9's misses, which the resumed sign-off run is to confirm or
 remove.
+
+Sign-off run S11 judged E13's ECO database in W6's build before the
+resume, in a session of its own (25 December, 15:13 to 16:00,
+``signoff run signoff/dpd_reconf_eco.toml -j 6`` with its own output
+folder, nothing recorded), to learn which pending rows still stood. The
+lvs, routing, parasitics and constrained checks passed, and failed only
+on their pending rows (for example ``fail pending/*: nothing fails under
+the pending row dpd_reconf_eco:lvs: remove the row``): E13's route holds
+the clock trunk whole and its scan inputs are driven. The open items were::
+
+    OPEN  slack        35 of 36 items passed, 1707 s
+            fail setup/func/SS: -0.029848 ns (at least 0), sample_data[3]$_SDFFE_PP0P_/QN to u_regressor.term_i_part[0][17]$_SDFF_PN0_/D; 35 of 29116 endpoints miss, by 0.5142 ns in all
+    OPEN  goals        5 of 7 items passed, 0 s
+            fail cells_added/max: 807 (at most 800)
+            fail nets_rerouted: 4265 (at most 3800)
+    SIGNOFF FAIL dpd_reconf_eco (not signed off): 23 passed; failed: routing, lvs, parasitics, constrained; open: slack, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, among them equiv, frozen, bench, gatesim, rtl,
+mutants, coverage, drc, ir (2.83% VDD, 2.44% VSS), clocks, exceptions and
+electrical. Sign-off counts 4,265 nets routed again where the ECO's own
+lists give 2,853 and 448 (3,301); how sign-off counts them was not read.
+The four stale rows and the record row (which the release's ``--record``
+writes) were taken out of signoff/pending at commit 6b354d6, and the
+slack and nets-rerouted rows give S11's figures. signoff/pending is read
+by sign-off only; no stage's input changed.
+
+W6 resumed and finished
+~~~~~~~~~~~~~~~~~~~~~~~
+
+W6 was resumed in the same build at 16:02 on 25 December with the same
+command, ``make -j2 signoff RECORD=1``, at commit 6b354d6. Its stage
+inputs are those of 45e0256 byte for byte: the commits between them change
+only the README, records under runs/ and signoff/pending, which no stage
+reads. Before the resume every stage's input hash was computed again and
+none changed (the hash files of build/flow and build/eco, src.hash
+included), and make ran no stage: it went straight to the two sign-off runs
+side by side, then the final checks of both databases. The log is kept
+outside the repository; its lines are quoted here.
+
+Sign-off of the frozen block (16:02 to 16:37, 34 minutes)::
+
+    SIGNOFF PASS dpd_reconf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_row_cycles=465 synth_cells=1.0238e+05 die_area_um2=51098 core_area_um2=49045 cell_area_um2=16350 wire_length_um=9.474e+05 power_mw=180.75 period_ns=1.111 setup_slack_ns=0.0059 hold_slack_ns=0.001484 timed_endpoints=58268 exceptions=12 excepted_endpoints=234 max_delays_ns=4.111
+
+Sign-off of the ECO database, run E13 (16:02 to 16:53, 51 minutes)::
+
+    OPEN  slack        35 of 36 items passed, 1759 s
+            fail setup/func/SS: -0.029848 ns (at least 0), sample_data[3]$_SDFFE_PP0P_/QN to u_regressor.term_i_part[0][17]$_SDFF_PN0_/D; 35 of 29116 endpoints miss, by 0.5142 ns in all
+    OPEN  goals        5 of 7 items passed, 0 s
+            fail cells_added/max: 807 (at most 800)
+            fail nets_rerouted: 4265 (at most 3800)
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_row_cycles=465 synth_cells=1.0526e+05 die_area_um2=51098 core_area_um2=49045 cell_area_um2=16418 wire_length_um=9.6597e+05 power_mw=180.83 period_ns=1.111 setup_slack_ns=-0.029848 hold_slack_ns=0.001491 timed_endpoints=58380 exceptions=12 excepted_endpoints=234 max_delays_ns=4.111
+    SIGNOFF OPEN dpd_reconf_eco (not signed off): 27 passed; open: slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Both runs wrote their rows of runs/signoff.csv (``--record``): the frozen
+block's row now holds the narrowed exceptions (234 endpoints under 12
+exceptions, where W5 recorded 27,840 under 10), and the ECO database has a
+row of its own. The 27 checks that passed on the ECO database include
+equiv, frozen, structure, bench, gatesim, rtl, mutants, coverage, lvs,
+drc, routing, parasitics, electrical, clocks, ir, constrained and
+exceptions.
+
+Final checks (16:53 to 17:07, 14 minutes), both passed:
+
+======================  ===============================  ===============================
+check                   frozen block                     ECO database (E13)
+======================  ===============================  ===============================
+scan shift              PASS, 16 chains, 1,929 cycles,   PASS, 16 chains, 1,949 cycles,
+                        13,678 flops (244 s)             13,706 flops (243 s)
+four-state simulation   PASS, 998 clk and 269 ring_clk   PASS, the same counts, on the
+                        cycles without X or Z, 7 reads   patched copy's netlist (31 s)
+clock insertion SS/TT/  346.4 / 278.9 / 243.9 ps         347.1 / 279.5 / 244.4 ps
+FF (clk)
+clock skew SS/TT/FF     72.1 / 59.9 / 55.0 ps            72.1 / 59.9 / 54.9 ps
+SLVT share              3.6%                             4.4%
+core utilization        60.5%                            60.6%
+======================  ===============================  ===============================
+
+The ECO database's chains 5, 6 and 7 hold 905, 911 and 925 flops (904, 904
+and 905 frozen): the 28 new flops are on chains and shift through. Every
+check of the target ran; make exited 0, because a SIGNOFF OPEN verdict
+exits 0 and the recipe judged only exit statuses. From the next commit
+the recipe also holds both logs to SIGNOFF PASS (scripts/verdicts.sh, whose
+self-test passes on a PASS log and fails on an OPEN log, a missing log and
+none), so a run like W6 fails make. The recipe's ``tail -3`` of the two
+logs printed ``tail: option used in invalid context -- 3`` instead of the
+verdicts; that line is gone with the change.
+
+W6's times: the frozen block to GDS 227 minutes (08:59 to 12:46), the
+ECO's stages 103 minutes (12:46 to 14:28, 20 of them stopped for S9), the
+first sign-off attempt 20 minutes until the stop at 14:48, then after the
+resume 51 minutes of sign-off and 14 minutes of final checks. Without the
+stop and S9's pause, the whole run takes about 6 hours 25 minutes on this
+machine, more than a session has to land in.
+
+Verdict of release run W6: the frozen block is signed off (SIGNOFF PASS,
+final checks pass). The ECO database is not (SIGNOFF OPEN on setup, -29.8
+ps at SS, and the cells-added and nets-rerouted goals, 807 of 800 and
+4,265 of 3,800); its final checks pass. Release 1.0 as the issue defines
+it (both configurations SIGNOFF PASS) is therefore not reached by W6.

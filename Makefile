@@ -42,14 +42,15 @@ floorplan-check: place
 
 # the landing check that CI runs; mutants, the patched copy's bench and the flow run
 # side by side, and so do the checks of the placed database
-check: vectors
+check: vectors verdicts-selftest
 	$(MAKE) -j4 mutants place eco-bench
 	$(MAKE) -j2 early floorplan-check
 
 # The whole sign-off of both databases: every stage of the frozen block to GDS, the
 # late change's rounds on it, then the command on each configuration and the project's
 # own checks of what it does not measure. The two sign-off runs go side by side. Every
-# check runs even when an earlier one fails, and the target fails if any did. RECORD=1
+# check runs even when an earlier one fails, and the target fails if any did, or if a
+# verdict is other than SIGNOFF PASS (an OPEN verdict exits 0; run W6). RECORD=1
 # also writes both configurations' rows of runs/signoff.csv (--record).
 ECO_CONFIG := signoff/dpd_reconf_eco.toml
 
@@ -59,7 +60,7 @@ signoff: $(FLOW)/final.gds $(FLOW)/reports/final.png eco
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff_eco.log 2>&1 & late=$$!; \
 	wait $$frozen || failed="$$failed signoff"; \
 	wait $$late || failed="$$failed signoff-eco"; \
-	tail -3 build/signoff_frozen.log build/signoff_eco.log; \
+	scripts/verdicts.sh build/signoff_frozen.log build/signoff_eco.log || failed="$$failed verdicts"; \
 	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \
 	$(MAKE) --no-print-directory final-checks-eco || failed="$$failed final-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

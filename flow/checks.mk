@@ -60,3 +60,17 @@ long: vectors
 	grep -E "^(row span|FIGURE|BENCH)" $(LONG)/long.log; \
 	cat $(LONG)/result.txt; \
 	[ "$$verdict" = "BENCH PASS" ]
+
+# The verdict check of make signoff passes on a log that ends in SIGNOFF PASS and
+# fails on one that ends in SIGNOFF OPEN (which exits 0), on a missing log and with
+# no log. CI runs it.
+.PHONY: verdicts-selftest
+verdicts-selftest:
+	rm -rf build/verdicts_selftest && mkdir -p build/verdicts_selftest
+	printf 'PASS  lock\nSIGNOFF PASS demo: 1 passed\n' > build/verdicts_selftest/pass.log
+	printf 'OPEN  slack\nSIGNOFF OPEN demo (not signed off): 1 passed; open: slack\n' > build/verdicts_selftest/open.log
+	scripts/verdicts.sh build/verdicts_selftest/pass.log
+	! scripts/verdicts.sh build/verdicts_selftest/pass.log build/verdicts_selftest/open.log
+	! scripts/verdicts.sh build/verdicts_selftest/missing.log
+	! scripts/verdicts.sh
+	@echo "verdicts selftest: passes on SIGNOFF PASS, fails on OPEN, a missing log and none"

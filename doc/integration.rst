@@ -113,25 +113,44 @@ Late change
 
 The ECO database keeps the frozen block's outline, pins, pin order and M8
 and M9 straps, which sign-off's frozen check holds, so the abstract's pins
-and the feed points are unchanged. The register map gains the CTRL gain
-shift field and the CLIP_COUNT register (interface specification, section
-Core registers), both reserved at RTL freeze. The ECO database of run E9 is
-not signed off (its misses are in the README), and its figures are given so
-that the chip top can budget for the late change::
+and the feed points are unchanged; the ECO database's abstract has the
+frozen die, the same 185 pins and the same 58 M9 straps of each supply
+(views run V5). The register map gains the CTRL gain shift field and the
+CLIP_COUNT register (interface specification, section Core registers),
+both reserved at RTL freeze. In the frozen database both read zero and
+ignore writes, which return status 0x0001. In the ECO database CTRL bits
+1:0 hold the gain shift g, reset to 0 and read back as written, and
+CLIP_COUNT counts the used feedback samples that the saturation changes and
+loads a written value. At g = 0 the feedback is not shifted but is still
+saturated to -23,170 to 23,170 (specification, section Late change), so the
+ECO database's solver input differs from the frozen one's for samples
+beyond that limit even with CTRL left at reset.
 
-    clock     corner  sinks    min_ps    max_ps  skew_ps
-    clk       SS      13614     274.1     349.0     74.9
-    clk       TT      13614     216.8     281.0     64.3
-    clk       FF      13614     186.5     245.7     59.2
-    ring_clk  SS        114     143.9     159.8     16.0
-    ring_clk  TT        114     108.1     120.7     12.7
-    ring_clk  FF        114      89.8     100.6     10.8
+The ECO database of run E13 (the release run W6's) is not signed off: it
+misses setup by 29.8 ps at SS and two of the ECO's goals (the README's open
+items). Its figures are given so that the chip top can budget for the late
+change. Clock insertion and skew from its final reports, against the
+frozen block's (F5, rebuilt by W6)::
 
-The 28 new flops hang on existing leaves and arrive at 306.4 to 330.2 ps at
-SS. The port registers' mean clock arrival, from which the port budgets are
-counted, is 302.7 ps at SS in sign-off run S7. Sign-off's drop on the ECO
-database is 2.83% on VDD and 2.44% on VSS (run S7), the frozen block's
-figures, with the same feed points.
+    clock     corner  sinks    min_ps    max_ps  skew_ps   frozen max / skew
+    clk       SS      13614     275.0     347.1     72.1   346.4 / 72.1
+    clk       TT      13614     219.6     279.5     59.9   278.9 / 59.9
+    clk       FF      13614     189.4     244.4     54.9   243.9 / 55.0
+    ring_clk  SS        114     143.9     159.8     16.0   157.7 / 15.4
+    ring_clk  TT        114     108.0     121.0     12.9   119.1 / 12.0
+    ring_clk  FF        114      89.8     100.8     11.1    99.3 / 10.0
+
+The 28 new flops hang on existing leaves and arrive at 306.3 to 328.2 ps at
+SS. Sign-off's clocks check gives a clock latency (its figure
+clock_latency_ns) of 303.3 ps at SS on the ECO database and 302.4 ps on the
+frozen block, and a port skew (port_skew_ns) of 35.2 and 35.0 ps (sign-off
+runs S11 and S9); the clock-to-output of the timing models is 0.3 ps later
+at each corner (views run V5 against V4).
+
+Sign-off's static drop on the ECO database is 2.83% on VDD and 2.44% on VSS
+(run S11), the frozen block's figures, at the same clock buffer of factor
+bank 2's SRAM: 94% and 81% of the block's 3% budget, with the same feed
+points. The ECO adds 0.08 mW to the workload's 180.75 mW.
 
 Hand-off views
 --------------

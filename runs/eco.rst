@@ -852,5 +852,16 @@ Freeing SDFHx2 to SDFHx4 for the ECO's repair is the change that these two
 paths point to; it has not been run.
 
 The sign-off runs of both databases began at 14:28 and were stopped with
-the session, before either reported; the release run is to be
-resumed there (runs/signoff-run.rst).
+the session, before either reported. Sign-off run S11 (alone, nothing
+recorded) and then the resumed release run W6 judged E13's database
+(runs/signoff-run.rst): 27 checks pass, among them equiv, frozen,
+structure, lvs, routing, parasitics, drc, constrained, gatesim and
+mutants, so the clock trunk is whole, the scan inputs are driven and the
+function is the patched RTL's. W6's verdict is SIGNOFF OPEN: slack, with
+-29.8 ps at SS in functional mode over 35 endpoints (the flow's figure to
+the tenth), and goals, with 807 cells added against 800 and 4,265 nets
+routed again against 3,800. Sign-off's count of nets routed again is
+higher than the ECO's lists (2,853 and 448); how it counts them was not
+read. W6's final checks of the database pass: scan shift through all 16
+chains with the new flops on chains 5 to 7 (905, 911 and 925 flops), the
+four-state simulation, and the clock and SLVT figures above.

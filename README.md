@@ -12,22 +12,20 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 ![routed layout](runs/final.png)
 
 The picture is the routed and filled database of run F4 (see runs/). The
-block signs off: run W5, `make signoff RECORD=1` from an empty build/ at
-commit f696103, run without a stop in 286 minutes, built every stage to
-GDS, ended **SIGNOFF PASS dpd_reconf: 28 passed**, and the project's final
-checks passed (runs/signoff-run.rst). Its stages gave the same reports as
-those of the earlier whole run W3 (F4 and the picture among them). Release
-1.0 has not been made: the late change's ECO database of run E9 is routed
-with no router marker and its function is proved equal to the patched RTL
-(sign-off run S7), but it misses setup by 20.7 ps at SS, has one open on a
-clock trunk net and eight undriven scan inputs, so it is not signed off
-(runs/eco.rst). The later ECO runs E11 and E12 hold the clock trunk
-through the route and keep the scan inputs; none of them was finished and
-signed off. The release run W6, `make -j2 signoff RECORD=1` from an empty
-build/ at commit 45e0256, with the reset exceptions narrowed in scan
-shift, rebuilt the frozen block with W5's figures and W5's layout picture
-byte for byte, and sign-off run S9 on it passed every check that W5
-passed; W6 is not finished (runs/signoff-run.rst).
+frozen block signs off: run W5, `make signoff RECORD=1` from an empty
+build/ at commit f696103, ended **SIGNOFF PASS dpd_reconf: 28 passed** with
+the project's final checks passing, and the release run W6, `make -j2
+signoff RECORD=1` from an empty build/ at commit 45e0256 (resumed in the
+same build at 6b354d6 with no stage input changed), rebuilt it with the
+same stage figures and the same layout picture and again gave **SIGNOFF
+PASS dpd_reconf: 28 passed** and passing final checks (runs/signoff-run.rst).
+The late change's ECO database of that run (E13) is **not signed off**:
+W6's sign-off of it ended SIGNOFF OPEN dpd_reconf_eco with 27 checks
+passed, setup missing by 29.8 ps at SS and two of the ECO's goals missed
+(807 cells added against 800, 4,265 nets routed again against 3,800), while
+its function equals the patched RTL, its pins, outline and straps are the
+frozen block's, and its final checks pass (runs/eco.rst). Release 1.0,
+which needs both databases signed off, is therefore not made.
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -43,9 +41,10 @@ sign-off W5). Its stage reports are the same files as those of run W3's
 stages P11 to F4, whose records (runs/) the rows cite where they give more
 detail. The release run W6 built the frozen block again from an empty
 build/ at commit 45e0256 with the narrowed reset exceptions; every stage
-figure and the finish report above came out the same, and its sign-off
-run S9 read the same slack, hold, IR drop (2.83% VDD, 2.44% VSS) and
-figures but for the exception counts (runs/signoff-run.rst).
+figure and the finish report above came out the same, and its own sign-off
+of the frozen block passed with the same slack, hold, IR drop (2.83% VDD,
+2.44% VSS) and figures but for the exception counts, which it recorded
+(234 endpoints under 12 exceptions; runs/signoff-run.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -66,36 +65,24 @@ figures but for the exception counts (runs/signoff-run.rst).
 | mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W5 |
 | line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W5 |
 
-The ECO database of run E9 (`make eco` at commit 9852baa on W5's database,
-not signed off) against the same targets, from its final reports and from
-sign-off run S7 (`signoff run signoff/dpd_reconf_eco.toml -j 6` on it):
+The ECO database of run E13 (the ECO stages of release run W6, at commit
+45e0256 on W6's frozen database; not signed off) against the same targets,
+from its final reports, W6's sign-off run of it and its final checks:
 
-| target | required | ECO database, run E9 | run |
+| target | required | ECO database, run E13 | run |
 |---|---|---|---|
-| function | equal to the patched RTL | equiv passes, every register and output (scan_en held at 0) | S7 |
-| setup at SS, extracted | slack 0 | -20.7 ps in functional mode, 18 endpoints (sample_data[5] to u_regressor.term_i_part[0][17]); -70.4 ps in the flow's view with test_mode free | S7, E9 |
-| hold at FF, extracted | slack 0 | hold items of sign-off's slack check pass; +3.6 ps in the flow | S7, E9 |
-| clock insertion delay, SS / TT / FF | 350 ps | 349.0 / 281.0 / 245.7 ps | E9 |
-| clock skew, SS / TT / FF | 80 ps | 74.9 / 64.3 / 59.2 ps | E9 |
-| SLVT share | at most 32% | 4.3% | E9 |
-| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (sign-off ir, as frozen) | S7 |
-| detailed route | 0 markers | 0 router markers; lvs finds one open on clknet_1_0_0_clk | E9, S7 |
-| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | S7 |
-| cells added / moved / nets routed again | at most 800 / 800 / 3,800 (ECO goals) | 843 / 0 / 3,669 and 1,562 in the two rounds | E9 |
-
-Run E13, the ECO stages of the release run W6 (commit 45e0256, on W6's
-frozen database), gives from its final reports, before any sign-off run
-on it: setup -29.8 ps at SS in the ECO's view (test_mode at 0, TNS -514.2
-ps), hold +1.5 ps at FF, clock insertion 347.1 / 279.5 / 244.4 ps and skew
-72.1 / 59.9 / 54.9 ps at SS / TT / FF, SLVT 4.4%, 0 router markers and 0
-unrouted nets, the six clock trunk nets unchanged through both routes,
-807 cells added (758 of them the patch), 0 moved, and 2,853 and 448 nets
-routed again in its two routes (runs/eco.rst, section Run E13). Its
-sign-off run (S10, in W6) was stopped with the session after its size,
-equiv and frozen checks had passed and its structure check had found the
-scan inputs driven; signoff/pending gives E13's slack and cells-added
-misses, and its lvs, routing, parasitics, constrained and nets-rerouted
-rows are still E9's, to be confirmed or removed by the resumed run.
+| function | equal to the patched RTL | equiv passes, every register and output (scan_en held at 0); bench, gatesim and rtl pass on the patched copy | W6 |
+| setup at SS, extracted | slack 0 | **-29.8 ps** in functional mode, 35 of 29,116 endpoints (sample_data[3] to u_regressor.term_i_part[0][17]); the ECO's own view gives the same | W6, E13 |
+| hold at FF, extracted | slack 0 | +1.5 ps (hold_slack_ns 0.001491), slack check's hold items pass | W6 |
+| clock insertion delay, SS / TT / FF | 350 ps | 347.1 / 279.5 / 244.4 ps | E13, W6 final checks |
+| clock skew, SS / TT / FF | 80 ps | 72.1 / 59.9 / 54.9 ps | E13, W6 final checks |
+| SLVT share | at most 32% | 4.4% | E13 |
+| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (sign-off ir, as frozen) | W6, S11 |
+| detailed route | 0 markers | 0 router markers, 0 unrouted nets; sign-off routing, lvs, drc and parasitics pass | E13, W6 |
+| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | W6 |
+| full scan | every flop on a chain | scan shift passes through 16 chains, the 28 new flops on chains 5, 6 and 7 (905, 911, 925 flops) | W6 final checks |
+| cells added / moved | at most 800 / 800 (ECO goals) | **807** / 0 | W6 |
+| nets routed again | at most 3,800 (ECO goal) | **4,265** by sign-off's count (the ECO's lists: 2,853 and 448) | W6, E13 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -120,7 +107,10 @@ Closed:
   passed, among them slack, electrical, routing, drc, lvs, rtl, equiv,
   gatesim, clocks, ir, power and goals), and the project's final checks on
   its routed netlist: scan shift through all 16 chains, the four-state
-  simulation, and the clock, SLVT and utilization figures.
+  simulation, and the clock, SLVT and utilization figures. The release
+  run W6 (from an empty build/ at 45e0256, stopped once by a session's end
+  and resumed with no stage input changed) signed it off again, 28 checks
+  passed, with the same final checks passing.
 - Setup, hold and slew, by the post-route repair on extracted parasitics
   followed by a detailed route of the whole block from its guides (runs X8
   and X9, runs/routing.rst): setup from -57.8 to +5.9 ps at SS, hold from -4.5 to
@@ -138,8 +128,12 @@ Closed:
   for each corner (each corner in a session of its own) and the SDC of each
   mode, and the integration notes give the chip top the views, clock latency
   and skew, feed points, the ring's chain and the reset lengths. Runs V1
-  and V2 built them on the databases of F4 and of W5's F5, and their check
-  passed (runs/views.rst).
+  and V2 built them on the databases of F4 and of W5's F5, V4 and V5 on
+  W6's frozen and ECO databases, and each check passed (runs/views.rst).
+  The integration notes give the ECO database's clock per corner, the new
+  flops' arrivals, its share of the IR budget, its unchanged pins and the
+  register map's change; the ECO database's views are those of a database
+  that is not signed off.
 - The timing exceptions, each counted by mode with the registers and pins
   it covers (runs T2, T3 and T6, runs/exceptions.rst). In scan shift the
   asynchronous-reset exceptions covered 13,806 endpoints through the test
@@ -149,10 +143,9 @@ Closed:
   mode keeps its exceptions, so the flow's constraints are the same
   commands. On W6's frozen database the script finds 116 endpoints summed
   and 57 distinct in shift, every one within its reason (T6), and sign-off
-  run S9 passes crossings, slack, constrained, sdc and exceptions with
-  them; its record check fails until the release run records the new
-  figures (234 excepted endpoints and 12 exceptions, against W5's 27,840
-  and 10).
+  run S9 and W6's own sign-off pass crossings, slack, constrained, sdc and
+  exceptions with them; W6 recorded the new figures in runs/signoff.csv
+  (234 excepted endpoints and 12 exceptions, against W5's 27,840 and 10).
 
 Open:
 
@@ -207,14 +200,18 @@ Open:
   simulation or a sign-off run. Putting the trunk's rule back on for the
   detailed route is not a fix: E10's router stalled at 25 markers on the
   trunk's wires. The misses stand in signoff/pending with their figures.
-- Release 1.0 is not made. Its run, W6, is `make -j2 signoff RECORD=1`
-  from an empty build/ at commit 45e0256, started at 08:59 on 25 December
-  at the start of a session (the machine that held W5's build was shut
-  down with it). The frozen block took 227 minutes to GDS, with every
-  stage figure that the records give of W5 and the same layout picture;
-  the ECO's stages (run E13) followed. It is longer than the six hours a
-  session has to land in, so it is to be resumed in the same build at the
-  same commit; runs/signoff-run.rst says where it stopped.
+- Release 1.0 is not made. Its run, W6, `make -j2 signoff RECORD=1` from
+  an empty build/ at commit 45e0256, started at 08:59 on 25 December, was
+  stopped at 14:48 with the session during its two sign-off runs, after
+  every stage to GDS of both databases, and was resumed at 16:02 in the
+  same build at commit 6b354d6, whose stage inputs are 45e0256's byte for
+  byte (only records and signoff/pending differ); make ran no stage again.
+  It gave SIGNOFF PASS for dpd_reconf and SIGNOFF OPEN for dpd_reconf_eco
+  (setup and two goals), and both databases' final checks passed. Make
+  exited 0 on the OPEN verdict, since the command exits 0 on it; from
+  commit 874bdcb make signoff fails unless both logs end in SIGNOFF PASS.
+  The whole run takes about 6 hours 25 minutes on this machine, more than
+  a session has to land in (runs/signoff-run.rst).
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,
   and failed on the frozen bench's and RTL's files. Runs S7c and S7d

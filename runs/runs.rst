@@ -124,9 +124,13 @@ T5   exceptions narrowed in        final    .       .        .      .         . 
      shift, on W5's database
 W6   release run from an empty     signoff  +5.9    0        +1.5   .         0       .        16,350 um2
      build/ at 45e0256; frozen
-     stages as W5, S9 on them
+     PASS, ECO (E13) OPEN
 T6   exceptions of W6's frozen     final    .       .        .      .         .       .        .
      database, both modes
+E13  release run W6's ECO stages,  eco      -29.8   -514     +1.5   .         0       .        .
+     E12c's scripts on W6's DB
+S11  sign-off of E13, alone        signoff  -29.8   -514     +1.5   .         0       .        16,418 um2
+     (4 stale pending rows)
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -217,4 +221,9 @@ release run (Whole sign-off run, section Run W6); its row gives the frozen
 database's figures from its finish report and sign-off run S9 on it (hold:
 sign-off's figure), and its ECO stages are run E13. T6 runs
 scripts/exceptions.tcl on W6's frozen database with the narrowed
-constraints (Timing exceptions of the frozen block).
+constraints (Timing exceptions of the frozen block). E13 is W6's ECO, and
+S11 the sign-off run of its database before W6's own (Late change as an
+ECO, section Run E13); S11's hold is sign-off's figure and its TNS the sum
+of the 35 failing endpoints' slack. W6 was resumed after a stop and gave
+SIGNOFF PASS for the frozen block and SIGNOFF OPEN for E13's database
+(Whole sign-off run, section W6 resumed and finished).

@@ -9,30 +9,6 @@ set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "build/eco"}
 set before_report [expr {[info exists ::env(ECO_BEFORE)] ? $::env(ECO_BEFORE) : "build/flow/reports/finish.rpt"}]
 set reports $eco_out/reports
 
-# extraction of the ECO's route
-exec env FIX_DB=$eco_out/route.odb FIX_SPEF=$eco_out/route.spef FIX_SUMMARY=$reports/eco_fix_before.txt FIX_PATHS=$reports/eco_fix_before \
-  openroad -exit -no_init flow/eco_extract.tcl > $eco_out/logs/eco_extract_before.log 2>@1
-set before [read_lines $reports/eco_fix_before.txt]
-puts [join $before "\n"]
-
-# The repair keeps the extraction for every routed net and times its own new nets on
-# wire-load models (EST-0027). With placement estimates on, the repair of run E8's
-# first round started from -543.5 ps where the summary before it gave -142.8 ps, so
-# it estimates every net again and would not see the extraction.
-eco_open $eco_out/route.odb $eco_out/route.spef
-set held_net_names [read_lines $eco_out/held_nets.txt]
-set route_violations [drc_count $reports/eco_drc.rpt]
-set routed [snapshot]
-
-# repair and route, one round
-# The margins stay under the frozen block's worst setup slack.
-# The loop can run a second round on the extraction of the first round's route, as
-# runs E6 and E9 did (E9: -75.9 ps after round 1, -70.4 ps after round 2, in the flow's
-# view). In run E12b the second round's incremental global route stopped with
-# GRT-0116 (congestion) after GRT-0304 on a new net whose guides no longer covered a
-# pin, in the same session as the first round's route, so one round runs until that
-# is understood.
-set max_rounds 1
 # The rounds' setup repair is repair_setup without buffer removal. In run E12 the
 # second round's repair crashed in the buffer removal move (a segmentation fault in
 # Resizer::stitchTrees after EST-0026, a missing route to a new cell's pin), and no
@@ -54,11 +30,25 @@ proc repair_setup_round {margin design_margin} {
   }
 }
 
-set changed 0
-set rerouted {}
-set violations 0
-set rounds {}
-for {set round 1} {$round <= $max_rounds} {incr round} {
+proc write_lines {file lines} {
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+}
+
+# One repair round in a session of its own, on a routed database and its extraction:
+# repair, legalization and the route of what changed. It writes the round's database,
+# a summary and the names of the nets that it routed again.
+# Each round runs in a new session, as the first did in runs E12 and E12b, where it
+# repaired and routed clean. A second round in the first round's session failed both
+# times on the same new net, whose global route no longer reached a pin of a cell that
+# the first round had changed: the repair crashed on it in E12 (EST-0026, then a
+# segmentation fault in Resizer::stitchTrees) and the incremental global route stopped
+# with GRT-0304 and then GRT-0116 in E12b.
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+  eco_open $::env(ECO_ROUND_DB) $::env(ECO_ROUND_SPEF)
+  set held_net_names [read_lines $eco_out/held_nets.txt]
   global_route -start_incremental
   set before_round [snapshot]
   repair_setup_round 1 5
@@ -71,28 +61,108 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       incr round_changed
     }
   }
-  incr changed $round_changed
-  set drc_file $reports/eco_fix_drc.rpt
-  if {$round_changed > 0 || ($round == 1 && $route_violations > 0)} {
-    set rerouted [dict merge $rerouted [route_changed $before_round {} $drc_file]]
+  set drc_file $reports/eco_fix_drc_$round.rpt
+  set rerouted {}
+  set violations 0
+  if {$round_changed > 0 || $::env(ECO_ROUND_MARKERS) > 0} {
+    set rerouted [route_changed $before_round {} $drc_file]
     set violations [drc_count $drc_file]
   } else {
     puts "eco repair round $round: no cell changed and the route is clean; no route"
     global_route -end_incremental
-    lappend rounds "round $round: no change"
+  }
+  set unrouted [unrouted_count]
+  write_db $eco_out/fix_round_$round.odb
+  write_lines $eco_out/fix_round_${round}_nets.txt [dict keys $rerouted]
+  write_lines $reports/eco_fix_round_${round}_repair.txt [concat \
+    [list "changed $round_changed" "rerouted [dict size $rerouted]" "violations $violations" "unrouted $unrouted"] $repaired]
+  exit 0
+}
+
+# extraction of the ECO's route
+exec env FIX_DB=$eco_out/route.odb FIX_SPEF=$eco_out/route.spef FIX_SUMMARY=$reports/eco_fix_before.txt FIX_PATHS=$reports/eco_fix_before \
+  openroad -exit -no_init flow/eco_extract.tcl > $eco_out/logs/eco_extract_before.log 2>@1
+set before [read_lines $reports/eco_fix_before.txt]
+puts [join $before "\n"]
+set route_violations [drc_count $reports/eco_drc.rpt]
+
+proc summary_value {lines key} {
+  foreach line $lines {
+    if {[regexp "^$key (-?\\S+)\$" $line -> value]} {
+      return $value
+    }
+  }
+  utl::error FLW 105 "no $key in a round's summary"
+}
+
+# Repair rounds, each in a session of its own, each followed by the extraction of its
+# route. A round is kept when its route is clean and its extraction's slow setup slack
+# is not worse than the database it started from; otherwise, or when its session
+# stops, the rounds end on the database before it, and the record says why.
+# The margins stay under the frozen block's worst setup slack.
+set max_rounds 2
+set current_db $eco_out/route.odb
+set current_spef $eco_out/route.spef
+set current_summary $before
+set changed 0
+set rerouted {}
+set violations $route_violations
+set repaired {}
+set rounds {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set markers [expr {$current_db eq "$eco_out/route.odb" ? $route_violations : 0}]
+  set failed [catch {exec env ECO_ROUND=$round ECO_ROUND_DB=$current_db ECO_ROUND_SPEF=$current_spef ECO_ROUND_MARKERS=$markers \
+    openroad -exit -no_init flow/eco_fix.tcl > $eco_out/logs/eco_fix_round_$round.log 2>@1} message]
+  if {$failed} {
+    set last [lindex [read_lines $eco_out/logs/eco_fix_round_$round.log] end]
+    lappend rounds "round $round: its session stopped ($last); the database before it is kept"
+    puts [lindex $rounds end]
     break
   }
-  lappend rounds "round $round: $round_changed cells changed, [dict size $rerouted] nets routed in all, $violations markers"
-  if {$round == $max_rounds || $violations > 0} {
+  set round_summary [read_lines $reports/eco_fix_round_${round}_repair.txt]
+  set round_changed [summary_value $round_summary changed]
+  set round_violations [summary_value $round_summary violations]
+  set round_unrouted [summary_value $round_summary unrouted]
+  if {$round_changed == 0} {
+    lappend rounds "round $round: no change"
+    file delete $eco_out/fix_round_$round.odb
+    break
+  }
+  if {($round_violations > 0 || $round_unrouted > 0) && $round > 1} {
+    lappend rounds "round $round: $round_violations markers and $round_unrouted unrouted nets after its route; the database before it is kept"
+    puts [lindex $rounds end]
     break
   }
   # extraction of this round's route, in a session of its own
-  write_db $eco_out/fix_round.odb
-  exec env FIX_DB=$eco_out/fix_round.odb FIX_SPEF=$eco_out/fix_round.spef FIX_SUMMARY=$reports/eco_fix_round.txt \
-    openroad -exit -no_init flow/eco_extract.tcl > $eco_out/logs/eco_extract_round.log 2>@1
-  set extracted [read_lines $reports/eco_fix_round.txt]
+  set round_db $eco_out/fix_round_$round.odb
+  set round_spef $eco_out/fix_round_$round.spef
+  exec env FIX_DB=$round_db FIX_SPEF=$round_spef FIX_SUMMARY=$reports/eco_fix_round_$round.txt FIX_PATHS=$reports/eco_fix_round_$round \
+    openroad -exit -no_init flow/eco_extract.tcl > $eco_out/logs/eco_extract_round_$round.log 2>@1
+  set extracted [read_lines $reports/eco_fix_round_$round.txt]
   puts "eco repair round $round, extracted"
   puts [join $extracted "\n"]
+  set wns_before [summary_value $current_summary "slow setup_wns_ps"]
+  set wns_after [summary_value $extracted "slow setup_wns_ps"]
+  if {$round > 1 && $wns_after < $wns_before} {
+    lappend rounds "round $round: slow setup WNS $wns_after ps after it against $wns_before ps before; the database before it is kept"
+    puts [lindex $rounds end]
+    break
+  }
+  set current_db $round_db
+  set current_spef $round_spef
+  set current_summary $extracted
+  set repaired [lrange $round_summary 4 end]
+  incr changed $round_changed
+  set violations $round_violations
+  foreach name [read_lines $eco_out/fix_round_${round}_nets.txt] {
+    if {$name ne ""} {
+      dict set rerouted $name 1
+    }
+  }
+  lappend rounds "round $round: $round_changed cells changed, [dict size $rerouted] nets routed in all, $round_violations markers"
+  if {$round_violations > 0 || $round_unrouted > 0} {
+    break
+  }
   set failing 0
   foreach line $extracted {
     if {[regexp {^(slow|fast) (setup|hold)_wns_ps (\S+)$} $line -> corner check value] && $value < 0} {
@@ -100,16 +170,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
   if {!$failing} {
-    file delete $eco_out/fix_round.odb $eco_out/fix_round.spef
     break
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $eco_out/fix_round.spef
-  }
-  file delete $eco_out/fix_round.odb $eco_out/fix_round.spef
 }
-set unrouted [unrouted_count]
 puts [join $rounds "\n"]
+
+# the kept database, in this session
+eco_open $current_db ""
+set unrouted [unrouted_count]
 
 # instances added, resized, moved and removed against the frozen database
 set frozen [read_cells $eco_out/frozen_cells.txt]

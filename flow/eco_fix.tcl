@@ -48,6 +48,15 @@ proc write_lines {file lines} {
 if {[info exists ::env(ECO_ROUND)]} {
   set round $::env(ECO_ROUND)
   eco_open $::env(ECO_ROUND_DB) $::env(ECO_ROUND_SPEF)
+  # The rounds may size and swap the flavor of scan flops. The cell list that no step
+  # may use names SDF* because synthesis maps no scan flop and the scan stage inserts
+  # SDFHx1 itself; it also kept every flop that the patch loads at SDFHx1. Run E13's
+  # worst path (-29.8 ps at SS) starts at one of them, sample_data[3], whose QN drives
+  # 15.7 fF in 187 ps, and the setup repair, which inserts no buffer, could neither
+  # size it nor split its load. SDFHx2 to SDFHx4 have the same pins and function; a
+  # flavor swap keeps the flop's wires (in_place), a new width is legalized with its
+  # padding like any resized cell, and its nets are routed again.
+  unset_dont_use [get_lib_cells */SDFH*]
   set held_net_names [read_lines $eco_out/held_nets.txt]
   global_route -start_incremental
   set before_round [snapshot]

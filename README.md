@@ -24,8 +24,11 @@ W6's sign-off of it ended SIGNOFF OPEN dpd_reconf_eco with 27 checks
 passed, setup missing by 29.8 ps at SS and two of the ECO's goals missed
 (807 cells added against 800, 4,265 nets routed again against 3,800), while
 its function equals the patched RTL, its pins, outline and straps are the
-frozen block's, and its final checks pass (runs/eco.rst). Release 1.0,
-which needs both databases signed off, is therefore not made.
+frozen block's, and its final checks pass (runs/eco.rst). A later ECO run,
+E14, whose scripts are now on main, meets setup (+1.1 ps at SS) and every
+other check, but still misses the two goals (806 cells added, 4,035 nets
+routed again) after three attempts. Release 1.0, which needs both
+databases signed off from one release run, is therefore not made.
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -65,24 +68,26 @@ of the frozen block passed with the same slack, hold, IR drop (2.83% VDD,
 | mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W5 |
 | line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W5 |
 
-The ECO database of run E13 (the ECO stages of release run W6, at commit
-45e0256 on W6's frozen database; not signed off) against the same targets,
-from its final reports, W6's sign-off run of it and its final checks:
+The ECO databases against the same targets: run E13, the ECO stages of
+release run W6 (commit 45e0256, on W6's frozen database, judged by W6's
+sign-off run), and run E14, the best ECO database (commit 1432e8f, merged
+as c2debdc, E13's first round with E14's repair rounds, in a copy of W6's
+build, judged by sign-off run S12). Neither is signed off:
 
-| target | required | ECO database, run E13 | run |
-|---|---|---|---|
-| function | equal to the patched RTL | equiv passes, every register and output (scan_en held at 0); bench, gatesim and rtl pass on the patched copy | W6 |
-| setup at SS, extracted | slack 0 | **-29.8 ps** in functional mode, 35 of 29,116 endpoints (sample_data[3] to u_regressor.term_i_part[0][17]); the ECO's own view gives the same | W6, E13 |
-| hold at FF, extracted | slack 0 | +1.5 ps (hold_slack_ns 0.001491), slack check's hold items pass | W6 |
-| clock insertion delay, SS / TT / FF | 350 ps | 347.1 / 279.5 / 244.4 ps | E13, W6 final checks |
-| clock skew, SS / TT / FF | 80 ps | 72.1 / 59.9 / 54.9 ps | E13, W6 final checks |
-| SLVT share | at most 32% | 4.4% | E13 |
-| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (sign-off ir, as frozen) | W6, S11 |
-| detailed route | 0 markers | 0 router markers, 0 unrouted nets; sign-off routing, lvs, drc and parasitics pass | E13, W6 |
-| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | W6 |
-| full scan | every flop on a chain | scan shift passes through 16 chains, the 28 new flops on chains 5, 6 and 7 (905, 911, 925 flops) | W6 final checks |
-| cells added / moved | at most 800 / 800 (ECO goals) | **807** / 0 | W6 |
-| nets routed again | at most 3,800 (ECO goal) | **4,265** by sign-off's count (the ECO's lists: 2,853 and 448) | W6, E13 |
+| target | required | E13 (release run W6) | E14 (best) | runs |
+|---|---|---|---|---|
+| function | equal to the patched RTL | equiv passes (scan_en held at 0); bench, gatesim and rtl pass on the patched copy | the same | W6, S12 |
+| setup at SS, extracted | slack 0 | **-29.8 ps**, 35 of 29,116 endpoints (sample_data[3] to u_regressor.term_i_part[0][17]) | +1.1 ps (setup_slack_ns 0.001051) | W6, S12 |
+| hold at FF, extracted | slack 0 | +1.5 ps | +2.1 ps | W6, S12 |
+| clock insertion delay, SS / TT / FF | 350 ps | 347.1 / 279.5 / 244.4 ps | 347.0 / 279.4 / 244.4 ps | E13, E14 final checks |
+| clock skew, SS / TT / FF | 80 ps | 72.1 / 59.9 / 54.9 ps | 72.0 / 59.8 / 54.9 ps | E13, E14 final checks |
+| SLVT share | at most 32% | 4.4% | 4.3% | E13, E14 |
+| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (as frozen) | 2.83% VDD, 2.44% VSS (as frozen) | W6, S12 |
+| detailed route | 0 markers | 0 markers, 0 unrouted; routing, lvs, drc, parasitics pass | the same | W6, S12 |
+| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | frozen check passes | W6, S12 |
+| full scan | every flop on a chain | scan shift passes, 16 chains, new flops on chains 5 to 7 | the same | W6, E14 final checks |
+| cells added / moved | at most 800 / 800 (ECO goals) | **807** / 123 by sign-off (S11) | **806** / 101 by sign-off | W6, S12 |
+| nets routed again | at most 3,800 (ECO goal) | **4,265** by sign-off | **4,035** by sign-off | W6, S12 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -162,44 +167,29 @@ Open:
   and 41.7 GB at 8 threads (runs X8 and X9), and the whole run W5 took 286
   minutes on this machine; nothing else that routes can share the machine
   with it.
-- The late change's ECO database is not signed off, and release 1.0 is not
-  made (runs/eco.rst). Runs E11 and E12 (commits 216db27 and f6fc8d8) hold
-  the six clock trunk nets through every detailed route as special nets,
-  keep the scan inputs on their nets, time the repair with test_mode at 0
-  (E9's worst paths were capture paths through the reset bypass, which no
-  sign-off mode has), keep the wires of cells that changed only their
-  threshold flavor, and do not clone or buffer in their setup repair.
-  E12's first round routed to 0 markers with every trunk wire unchanged,
-  and its repair round on extraction ended at -29.8 ps at SS in the ECO's
-  view with 807 cells added (758 of them the patch) against the goal of
-  800. Its second repair round crashed in the buffer removal move, and
-  without that move (E12b) stopped on GRT-0116 in its incremental global
-  route, whose cause is not found, so the repair runs one round (commit
-  9b53a12). E12c, that one round, was stopped by the machine's shutdown,
-  and its build was lost; E13, the release run's ECO stages, ran it again
-  and ended at -29.8 ps. Its worst path starts at a frozen SDFHx1 that the
-  patch loads with 15.7 fF (187 ps), and no repair resized a flop, since
-  the cell list that no step may use holds SDF*: freeing SDFHx2 to SDFHx4
-  for the ECO's repair is the next change, not yet run. Run E9 before them: its patch is proved equal to
-  the patched RTL by sign-off's equivalence check (S7a before placement, S7 on E9's routed
-  database), after three faults of the patch script were found: the test
-  mode was held at 0, matches by signature alone took nets of another
-  fan-in, and no vector reached the sparse corners. E9 routed to 0 markers
-  and repaired twice on extraction, from -287.0 to -70.4 ps in the flow's
-  view, and ends at -20.7 ps in functional mode (E6: -87.6 ps), 843 cells
-  added against the goal of 800, the clock at 349.0 ps at SS. Still open on
-  E9's database: setup, the cells-added goal, one open on the clock trunk
-  net clknet_1_0_0_clk (the detailed router took up part of the trunk after
-  its rule was taken off, and left its branch to clkbuf_2_0_0_clk/A open,
-  in E6 and E9 alike; sign-off's lvs and parasitics checks find it), and
-  eight scan inputs that the patch left undriven when it removed their hold
-  buffers, so the scan shift simulation stops on chain 0 and sign-off's
-  structure check fails. The patch script no longer moves scan pins (its
-  patch passes structure and equiv before placement, S7b); E12's rounds
-  ran it, but no finished database of it has had the scan shift
-  simulation or a sign-off run. Putting the trunk's rule back on for the
-  detailed route is not a fix: E10's router stalled at 25 markers on the
-  trunk's wires. The misses stand in signoff/pending with their figures.
+- The late change's ECO database is not signed off, on two of the ECO's
+  goals. The best ECO database is run E14's (branch commit 1432e8f, merged
+  as c2debdc; runs/eco.rst, section Run E14): on E13's routed first round
+  it runs each repair round in an openroad session of its own, kept when
+  clean and not worse in setup, and lets the rounds size scan flops and
+  swap their flavor, which the cell list that no step may use (SDF*) had
+  kept at SDFHx1. Its sign-off run S12 (in a copy of W6's build) passes
+  slack (+1.1 ps at SS, hold +2.1 ps at FF), equiv, frozen, lvs, drc,
+  routing, gatesim, mutants, ir, clocks and every other check of the
+  configuration but goals: **806 cells added** against at most 800 (758 of
+  them the patch, 157 of those inverters) and **4,035 nets routed again**
+  against at most 3,800 by sign-off's count (the ECO's lists give 3,017).
+  S12's verdict line is SIGNOFF FAIL only because the branch's pending
+  file still held rows for checks that pass; S12b repeats it with the
+  current rows and ``--record``. Three attempts did not close the goals:
+  E9 (843 cells, 4,547 nets), E12 and E13 with no cloning or buffering in
+  the setup repair and the clock trunk held (807, 4,265), and E14 (806,
+  4,035). They stay in signoff/pending with these figures; the goals were
+  not changed. E14's final checks pass (scan shift through all 16 chains,
+  four-state simulation, clock 347.0 / 279.4 / 244.4 ps insertion and
+  72.0 / 59.8 / 54.9 ps skew, SLVT 4.3%). E14 is not the database of a
+  release run: release run W6 made E13's (-29.8 ps at SS), since its
+  scripts predate E14's.
 - Release 1.0 is not made. Its run, W6, `make -j2 signoff RECORD=1` from
   an empty build/ at commit 45e0256, started at 08:59 on 25 December, was
   stopped at 14:48 with the session during its two sign-off runs, after

@@ -147,6 +147,12 @@ frozen block, and a port skew (port_skew_ns) of 35.2 and 35.0 ps (sign-off
 runs S11 and S9); the clock-to-output of the timing models is 0.3 ps later
 at each corner (views run V5 against V4).
 
+The later ECO run E14, which is not a release run's database and misses
+two of the ECO's goals but meets setup and hold, gives 347.0, 279.4 and
+244.4 ps of insertion and 72.0, 59.8 and 54.9 ps of skew at SS, TT and FF,
+sign-off's clock latency 303.3 ps and port skew 35.1 ps (run S12), and
+timing models with the same clock-to-output as E13's (views run V6).
+
 Sign-off's static drop on the ECO database is 2.83% on VDD and 2.44% on VSS
 (run S11), the frozen block's figures, at the same clock buffer of factor
 bank 2's SRAM: 94% and 81% of the block's 3% budget, with the same feed

@@ -72,3 +72,12 @@ too but for the clock-to-output arcs, 0.3 ps later at each corner (503.5,
 die, 185 pins and 58 M9 straps of each supply. The ECO database of E13 is
 not signed off (Late change as an ECO, run E13, and the README's open
 items), so these are the hand-off views of a database with open items.
+
+Run V6 built the views of E14's ECO database in the copy of W6's build in
+which E14 ran (``make views-one VIEWS_DB=build/eco/final.odb
+VIEWS_NAME=eco``, two jobs, beside sign-off run S12b), 447 s of steps
+(netlist 25, ss 102, tt 103, ff 102, func 51, shift 47, checks 17 s). Its
+views check passed with V5's report line for line (503.5, 375.3 and 305.6
+ps to cw_data[0] at 4.0 fF; 185 pins; 58 M9 straps of each supply). E14's
+database is not signed off (two ECO goals), so these too are the views of
+a database with open items.

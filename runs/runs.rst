@@ -131,6 +131,10 @@ E13  release run W6's ECO stages,  eco      -29.8   -514     +1.5   .         0 
      E12c's scripts on W6's DB
 S11  sign-off of E13, alone        signoff  -29.8   -514     +1.5   .         0       .        16,418 um2
      (4 stale pending rows)
+E14  repair rounds in own          eco      +1.1    0        +2.1   .         0       .        .
+     sessions, scan flops free
+S12  sign-off of E14               signoff  +1.1    0        +2.1   .         0       .        16,414 um2
+     (goals open)
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -226,4 +230,7 @@ S11 the sign-off run of its database before W6's own (Late change as an
 ECO, section Run E13); S11's hold is sign-off's figure and its TNS the sum
 of the 35 failing endpoints' slack. W6 was resumed after a stop and gave
 SIGNOFF PASS for the frozen block and SIGNOFF OPEN for E13's database
-(Whole sign-off run, section W6 resumed and finished).
+(Whole sign-off run, section W6 resumed and finished). E14 reruns the
+repair stage on E13's first round with two repair rounds, each in a
+session of its own, and scan flops free to be sized, and S12 is its
+sign-off run (Late change as an ECO, section Run E14).

@@ -535,3 +535,19 @@ final checks pass). The ECO database is not (SIGNOFF OPEN on setup, -29.8
 ps at SS, and the cells-added and nets-rerouted goals, 807 of 800 and
 4,265 of 3,800); its final checks pass. Release 1.0 as the issue defines
 it (both configurations SIGNOFF PASS) is therefore not reached by W6.
+
+After W6
+~~~~~~~~
+
+The ECO scripts changed after W6 (run E14, merged at c2debdc), so W6's
+ECO database (E13) is no longer the one that main's flow makes. E14, run in
+a copy of W6's build on E13's first round, meets setup and hold in
+sign-off (run S12) and misses only the ECO's cells-added and nets-rerouted
+goals, which stay pending after three attempts (Late change as an ECO,
+section Run E14). Release 1.0 needs one ``make signoff RECORD=1`` from an
+empty build/ at a commit with E14's scripts; by W6's times that is about
+6 hours 25 minutes of run and more than a session has room for, so it is
+to be started at the start of a session, resumed in the same build if the
+session's end cuts it, and recorded here. With the ECO's goals open, its
+ECO verdict will be SIGNOFF OPEN and make signoff will fail on it (the
+verdict check from commit 874bdcb), and the README says so.

@@ -202,7 +202,9 @@ Open:
   exited 0 on the OPEN verdict, since the command exits 0 on it; from
   commit 874bdcb make signoff fails unless both logs end in SIGNOFF PASS.
   The whole run takes about 6 hours 25 minutes on this machine, more than
-  a session has to land in (runs/signoff-run.rst).
+  a session has to land in (runs/signoff-run.rst). The ECO's scripts have
+  changed since W6 (E14), so the release is to be run again from an empty
+  build/ at a commit with them, started at the start of a session.
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,
   and failed on the frozen bench's and RTL's files. Runs S7c and S7d

@@ -239,6 +239,8 @@ Open:
   run shared the machine, and in 1,120 s (18.7 minutes) at commit d13d629,
   with an empty HOME, beside sign-off runs S7 and S7c; under load it can go
   over the 20 minutes aimed at, and synthesis takes 6 to 9 minutes of it.
+  At commit c2debdc (with the verdict check's self-test) it passed in 825 s
+  on a clean clone with an empty HOME, beside sign-off run S12.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed. The difference lies in where

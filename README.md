@@ -181,8 +181,10 @@ Open:
   them the patch, 157 of those inverters) and **4,035 nets routed again**
   against at most 3,800 by sign-off's count (the ECO's lists give 3,017).
   S12's verdict line is SIGNOFF FAIL only because the branch's pending
-  file still held rows for checks that pass; S12b repeats it with the
-  current rows and ``--record``. Three attempts did not close the goals:
+  file still held rows for checks that pass; S12b, the same run with the
+  current rows and `--record`, ends **SIGNOFF OPEN dpd_reconf_eco: 28
+  passed; open: goals**, and its figures are the ECO's row of
+  runs/signoff.csv. Three attempts did not close the goals:
   E9 (843 cells, 4,547 nets), E12 and E13 with no cloning or buffering in
   the setup repair and the clock trunk held (807, 4,265), and E14 (806,
   4,035). They stay in signoff/pending with these figures; the goals were

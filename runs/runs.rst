@@ -135,6 +135,10 @@ E14  repair rounds in own          eco      +1.1    0        +2.1   .         0 
      sessions, scan flops free
 S12  sign-off of E14               signoff  +1.1    0        +2.1   .         0       .        16,414 um2
      (goals open)
+N1   own count of E14's rerouted   eco      .       .        .      .         .       .        .
+     nets (DEF against DEF)
+R1   release run from an empty     signoff  .       .        .      .         .       .        .
+     build/ at 6ff67e8 (running)
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -233,4 +237,7 @@ SIGNOFF PASS for the frozen block and SIGNOFF OPEN for E13's database
 (Whole sign-off run, section W6 resumed and finished). E14 reruns the
 repair stage on E13's first round with two repair rounds, each in a
 session of its own, and scan flops free to be sized, and S12 is its
-sign-off run (Late change as an ECO, section Run E14).
+sign-off run (Late change as an ECO, section Run E14). N1 counts, by eco/net_diff.py, the
+nets whose routing differs between W6's frozen DEF and E14's (Late change
+as an ECO, section Rerouted nets counted from the DEFs). R1 is release
+1.0's run (Whole sign-off run, section Run R1).

@@ -551,3 +551,42 @@ to be started at the start of a session, resumed in the same build if the
 session's end cuts it, and recorded here. With the ECO's goals open, its
 ECO verdict will be SIGNOFF OPEN and make signoff will fail on it (the
 verdict check from commit 874bdcb), and the README says so.
+
+Run R1: the release run with E14's scripts
+------------------------------------------
+
+Run R1 is ``make -j2 signoff RECORD=1`` in an empty build/ (a new cache
+folder, build/ a link to it) at commit 6ff67e8, the first commit with
+E14's ECO scripts and the verdict check, started at 20:30 on 25 December
+at the start of a session. Its log and build stay outside the repository.
+
+The frozen block: every stage's input hash equals W6's, and so does every
+stage report that the flow writes (floorplan, place, clock tree, global
+route, detailed route, fix and finish reports compared byte for byte with
+W6's build), the placed database and the layout picture. The GDS has
+W6's 22,155,039 records; read record by record, it differs from W6's only
+in the dates of its BGNLIB record and of 191 BGNSTR records.
+The patched copy's two syntheses (the frozen script's, and the one that
+keeps the cut wires, 370 s) ran beside the frozen flow and wrote the same
+netlists as W6's.
+
+Stage times in seconds, from build/flow/reports/times.txt, against W6's:
+
+==============  ======  ======
+stage           R1      W6
+==============  ======  ======
+synth           383     403
+floorplan to    268     315
+place (10)
+cts             361     388
+groute          3,692   4,441
+route           2,911   3,783
+fix             3,328   4,049
+finish          191     223
+picture, GDS    24      26
+total           11,158  13,628
+==============  ======  ======
+
+The frozen block took 186 minutes to GDS (20:30 to 23:36), against W6's
+227; the thread count was the same (eight) and the results equal, so the
+difference lies in the host, which this record does not measure.

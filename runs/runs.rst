@@ -137,8 +137,10 @@ S12  sign-off of E14               signoff  +1.1    0        +2.1   .         0 
      (goals open)
 N1   own count of E14's rerouted   eco      .       .        .      .         .       .        .
      nets (DEF against DEF)
-R1   release run from an empty     signoff  .       .        .      .         .       .        .
-     build/ at 6ff67e8 (running)
+R1   release run from an empty     signoff  .       .        .      .         0       .        .
+     build/ at 6ff67e8; stages
+     equal W6 and E14, sign-off
+     stopped on memory
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes

@@ -590,3 +590,36 @@ total           11,158  13,628
 The frozen block took 186 minutes to GDS (20:30 to 23:36), against W6's
 227; the thread count was the same (eight) and the results equal, so the
 difference lies in the host, which this record does not measure.
+
+The ECO's stages followed from 23:36 on E14's scripts: the first round
+2,264 s, the two repair rounds 4,293 s, picture 7 s, GDS 17 s and reports
+139 s, to 01:29 on 26 December (117 minutes; W6's E13 took 103 with one
+repair round). The first round's routed database (build/eco/route.odb),
+its lists and reports equal those of E13, on which E14 ran, and its SPEF
+differs only in the date line. The ECO database's final.odb, final.v and
+final.def equal E14's byte for byte, and so does every report that the
+ECO's stages write, so R1's ECO database is E14's, which sign-off run S12b
+judged SIGNOFF OPEN on the two goals only.
+
+The two sign-off runs started side by side at about 01:29. At 01:47:37 the
+machine's free memory fell below the 3,000 MB at which the memory guard
+that started the run stops it (a script of this session outside the
+repository, which kills the whole process group rather than let the
+kernel choose a process), while both runs' drc checks were in their
+windows; make ended with ``Terminated``. By then the frozen block's run
+had passed 23 checks (lock, design, size, structure, equiv, bench,
+placement, crossings, coverage, grid, lvs, rtl, electrical, parasitics,
+slack, corners, gatesim, power, macros, constrained, exceptions, clocks,
+sdc) and the ECO database's 8 (lock, design, size, structure, equiv,
+crossings, frozen, grid); no verdict was reached and nothing was recorded.
+The session had to land within six hours of its start (20:27), which left
+no room for the 65 minutes of sign-off and final checks, so R1 was not
+restarted in this session.
+
+Every stage of both databases is finished in R1's build. R1 is to be
+resumed there with the same command and no stage input changed, so that
+make runs only the two sign-off runs and the final checks, alone on the
+machine. W6's two sign-off runs side by side fitted in memory; R1's did
+not, so the resume passes ``SIGNOFF_CORES=4`` on make's command line (each
+run's job count, six by default), which changes no stage input, and is
+watched with a lower guard threshold.

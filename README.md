@@ -28,7 +28,12 @@ frozen block's, and its final checks pass (runs/eco.rst). A later ECO run,
 E14, whose scripts are now on main, meets setup (+1.1 ps at SS) and every
 other check, but still misses the two goals (806 cells added, 4,035 nets
 routed again) after three attempts. Release 1.0, which needs both
-databases signed off from one release run, is therefore not made.
+databases signed off from one release run, is therefore not made. Its run
+R1, `make -j2 signoff RECORD=1` from an empty build/ at 6ff67e8, built
+both databases to GDS (the frozen block equal to W6's report for report,
+the ECO database equal to E14's byte for byte) and was stopped by a memory
+guard during its two sign-off runs; it is to be resumed in its build
+(runs/signoff-run.rst, section Run R1).
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -205,8 +210,17 @@ Open:
   commit 874bdcb make signoff fails unless both logs end in SIGNOFF PASS.
   The whole run takes about 6 hours 25 minutes on this machine, more than
   a session has to land in (runs/signoff-run.rst). The ECO's scripts have
-  changed since W6 (E14), so the release is to be run again from an empty
-  build/ at a commit with them, started at the start of a session.
+  changed since W6 (E14), so the release is run again: run R1, `make -j2
+  signoff RECORD=1` from an empty build/ at 6ff67e8, started at 20:30 on
+  25 December, built the frozen block to GDS in 186 minutes with every
+  stage report equal to W6's, and the ECO's stages in 117 minutes with a
+  database equal to E14's byte for byte. Its two sign-off runs side by side
+  then ran the machine's memory down, and the guard that started the run
+  stopped it at 01:47 after 23 of the frozen block's checks and 8 of the
+  ECO's had passed, with no verdict. The resume, with `SIGNOFF_CORES=4`
+  on make's command line and no stage input changed, is still to run; the
+  ECO's verdict will be SIGNOFF OPEN on the two goals, and make signoff
+  will then fail, as it should.
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,
   and failed on the frozen bench's and RTL's files. Runs S7c and S7d

@@ -141,6 +141,8 @@ R1   release run from an empty     signoff  .       .        .      .         0 
      build/ at 6ff67e8; stages
      equal W6 and E14, sign-off
      stopped on memory
+V7   views of both of R1's         views    .       .        .      .         .       .        .
+     databases
 ===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -242,4 +244,5 @@ session of its own, and scan flops free to be sized, and S12 is its
 sign-off run (Late change as an ECO, section Run E14). N1 counts, by eco/net_diff.py, the
 nets whose routing differs between W6's frozen DEF and E14's (Late change
 as an ECO, section Rerouted nets counted from the DEFs). R1 is release
-1.0's run (Whole sign-off run, section Run R1).
+1.0's run (Whole sign-off run, section Run R1). V7 builds the views of R1's two
+databases (Hand-off views of the frozen database, its last paragraph).

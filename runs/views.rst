@@ -81,3 +81,11 @@ views check passed with V5's report line for line (503.5, 375.3 and 305.6
 ps to cw_data[0] at 4.0 fF; 185 pins; 58 M9 straps of each supply). E14's
 database is not signed off (two ECO goals), so these too are the views of
 a database with open items.
+
+Run V7 built the views of both databases in release run R1's build after
+its sign-off runs had been stopped (``make views VIEWS_JOBS=4``, 02:06 to
+02:11 on 26 December, make ran no stage of either database). Both views
+checks passed, and each of the three check reports of each database equals
+V4's (the frozen block, W6's build) and V6's (the ECO database, E14's)
+byte for byte: 503.2, 375.0 and 305.3 ps to cw_data[0] at 4.0 fF for the
+frozen block, 185 pins, 58 M9 straps of each supply.

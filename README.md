@@ -139,8 +139,8 @@ Closed:
   mode, and the integration notes give the chip top the views, clock latency
   and skew, feed points, the ring's chain and the reset lengths. Runs V1
   and V2 built them on the databases of F4 and of W5's F5, V4 and V5 on
-  W6's frozen and ECO databases, V6 on E14's ECO database, and each check
-  passed (runs/views.rst).
+  W6's frozen and ECO databases, V6 on E14's ECO database, V7 on both of
+  release run R1's databases, and each check passed (runs/views.rst).
   The integration notes give the ECO database's clock per corner, the new
   flops' arrivals, its share of the IR budget, its unchanged pins and the
   register map's change; the ECO database's views are those of a database

@@ -34,16 +34,16 @@ scan_out           out  16     .         scan chain outputs
 Port timing
 ~~~~~~~~~~~
 
-================================  ==========  ===========  ======
-ports                             edge        budget       mode
-================================  ==========  ===========  ======
-cap_data, cap_valid               west        input 420 ps  func
-cs_event, cs_index                west        input 420 ps  func
-cw_data, cw_addr, cw_valid,       east        output 500 ps func
+================================  ==========  ============================  ======
+ports                             edge        budget                        mode
+================================  ==========  ============================  ======
+cap_data, cap_valid               west        input 420 ps                  func
+cs_event, cs_index                west        input 420 ps                  func
+cw_data, cw_addr, cw_valid,       east        output 500 ps                 func
 cw_swap
-ring_in, ring_out                 north       1.6 ns in and out, ring_clk  func
+ring_in, ring_out                 north       1.6 ns in and out, ring_clk   func
 scan_in, scan_out                 south       3.0 ns in and out at 100 MHz  shift
-================================  ==========  ===========  ======
+================================  ==========  ============================  ======
 
 Capture stream
 ~~~~~~~~~~~~~~
@@ -250,10 +250,10 @@ CLIP_COUNT                                       value plus one, saturating
 Ring-side registers
 -------------------
 
-=======  ===========  ======  ================================================
-address  name         access  contents
-=======  ===========  ======  ================================================
-0x8000   RING_SCRATCH rw      [15:0] free for the host
-0x8001   RING_STATUS  r       [0] the clk domain is in reset, [1] the last
-                              core access ended with status 0x0005
-=======  ===========  ======  ================================================
+=======  ============  ======  ================================================
+address  name          access  contents
+=======  ============  ======  ================================================
+0x8000   RING_SCRATCH  rw      [15:0] free for the host
+0x8001   RING_STATUS   r       [0] the clk domain is in reset, [1] the last
+                               core access ended with status 0x0005
+=======  ============  ======  ================================================

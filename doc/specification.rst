@@ -24,7 +24,7 @@ Basis
 
 The basis is a memory polynomial of five odd orders k = 1, 3, 5, 7, 9 by six
 taps m = 0 to 5, which gives 30 complex terms. With feedback sample u and tap
-spacing d (1 to 4 samples, set by the carrier set), term (k, m) of row n is
+spacing d (1 to 4 samples, set by the carrier set), term (k, m) of row n is::
 
     u(n - m*d) * |u(n - m*d)|^(k-1)
 
@@ -106,7 +106,7 @@ Boundary cell
 ~~~~~~~~~~~~~
 
 The boundary cell computes c = r/rho, s = conj(x)/rho and rho = sqrt(r^2 +
-|x|^2) from a table seed and one Newton step of the inverse square root::
+\|x\|^2) from a table seed and one Newton step of the inverse square root::
 
     m = r*r + xi*xi + xq*xq                      unsigned, below 2^48
     if m == 0:  c = 65536, si = sq = 0, rho = 0
@@ -183,17 +183,17 @@ Phases
 After an accepted carrier-set event the engine serves paths 0, 1, 2 and 3 in
 turn. Each path runs these phases:
 
-=========  =======================================================  ==================
-phase      work                                                     cycles, one lane
-=========  =======================================================  ==================
-WAIT_CMD   wait for the capture command that names the path         host
-CAPTURE    store the next 2,048 valid sample pairs                  2,048 or more
-SEED       clear R and z, set the diagonal                          about 130
+=========  ========================================================  ==================
+phase      work                                                      cycles, one lane
+=========  ========================================================  ==================
+WAIT_CMD   wait for the capture command that names the path          host
+CAPTURE    store the next 2,048 valid sample pairs                   2,048 or more
+SEED       clear R and z, set the diagonal                           about 130
 MAP        w_new = T * w_old (900 complex MACs), copy or cold start  about 950
-SOLVE      one QR update per regressor row                          465 per row
-BACKSUB    solve R w = z (435 complex MACs, 30 scalings)            about 1,000
+SOLVE      one QR update per regressor row                           465 per row
+BACKSUB    solve R w = z (435 complex MACs, 30 scalings)             about 1,000
 WRITEOUT   30 words to the actuator, then the swap strobe            31
-=========  =======================================================  ==================
+=========  ========================================================  ==================
 
 The coefficients of a path are written to its shadow coefficient bank during
 BACKSUB and sent to the actuator from there. At the swap the path's active
@@ -297,13 +297,13 @@ with a regressor generator that sends its first column 12 cycles after the
 request and then one column a cycle, as the generator of the design does.
 It gives these figures for 100 rows:
 
-=====  =============  =====  ==========  =====  ===============
+=====  ==============  =====  ==========  =====  ================
 lanes  rows in flight  slots  cycles/row  fill   read after write
-=====  =============  =====  ==========  =====  ===============
-1      2              3      464.99      760    7 cycles
-2      3              4      242.23      732    7 cycles
-2      4              5      231.60      732    7 cycles
-=====  =============  =====  ==========  =====  ===============
+=====  ==============  =====  ==========  =====  ================
+1      2               3      464.99      760    7 cycles
+2      3               4      242.23      732    7 cycles
+2      4               5      231.60      732    7 cycles
+=====  ==============  =====  ==========  =====  ================
 
 With one lane the rate is 465 cycles a row in steady state, and no entry is
 read sooner than 7 cycles after the issue of its update. Because the older
@@ -355,16 +355,16 @@ the seven-cycle loop. The number of lanes, LANES, is 1.
 Memories
 --------
 
-================  =====  ==================  ============  ===================
-role              count  macro               size (um)     contents
-================  =====  ==================  ============  ===================
-capture banks     8      fakeram_256x64      16.72 x 42.0  sample n in bank
-                                                           n[10:8], word n[7:0]
-factor banks      4      fakeregfile_128x64  8.36 x 33.6   R and z, 465 of 512
-                                                           words
-transform banks   4      fakeram_256x128     16.72 x 84.0  one 32 x 32 transform
-coefficient banks 2      fakeram7_256x34     8.93 x 42.0   4 paths x 64 words
-================  =====  ==================  ============  ===================
+=================  =====  ==================  ============  =====================
+role               count  macro               size (um)     contents
+=================  =====  ==================  ============  =====================
+capture banks      8      fakeram_256x64      16.72 x 42.0  sample n in bank
+                                                            n[10:8], word n[7:0]
+factor banks       4      fakeregfile_128x64  8.36 x 33.6   R and z, 465 of 512
+                                                            words
+transform banks    4      fakeram_256x128     16.72 x 84.0  one 32 x 32 transform
+coefficient banks  2      fakeram7_256x34     8.93 x 42.0   4 paths x 64 words
+=================  =====  ==================  ============  =====================
 
 Word formats:
 

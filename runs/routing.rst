@@ -70,14 +70,14 @@ violation count after each repair iteration, from the router's log::
 
     25907 2973 1547 39 26 26 12 12 9 9 9 8 8 8 8 8 7 ... 7 6 ... 6 3 3 3
 
-=====  ==========================  =========  ========  ==========  ===========
+=====  ==========================  =========  =========  ==========  ===========
 run    grid                        after 0th  after 1st  final       time, peak
-=====  ==========================  =========  ========  ==========  ===========
+=====  ==========================  =========  =========  ==========  ===========
 R2     full-width stacks           78,392     29,730     16,070      48 min,
                                                          (stopped)   46.7 GB
 R3     one-cut stacks, staggered   25,907     2,973      3           176 min,
                                                                      38.1 GB
-=====  ==========================  =========  ========  ==========  ===========
+=====  ==========================  =========  =========  ==========  ===========
 
 The 0th iteration's markers were mostly end-of-line keep-outs and rechecks
 on M2, where the cells' pins are reached, and none named a supply net. The
@@ -221,14 +221,14 @@ iteration, from the router's log::
 
     26393 3049 1749 24 6 6 3 3 3 ... 3 0
 
-=====  ==========================  =========  ========  ==========  ===========
+=====  ==========================  =========  =========  ==========  ===========
 run    tree rule                   after 0th  after 1st  final       time, peak
-=====  ==========================  =========  ========  ==========  ===========
+=====  ==========================  =========  =========  ==========  ===========
 R3     double width, port net too  25,907     2,973      3           176 min,
                                                                      38.1 GB
 R4     three widths, port net      26,393     3,049      0           57 min,
        without                                                       38.5 GB
-=====  ==========================  =========  ========  ==========  ===========
+=====  ==========================  =========  =========  ==========  ===========
 
 The last three markers, from the 6th iteration to the 20th, were off-grid
 rectangles (Rect Only) on M4 of clknet_1_0_0_clk at (103.40, 69.10 um), one
@@ -240,7 +240,7 @@ nothing to change (no chain ending on a first stage, no trunk net with an
 even width, repair off) and passed R4's route on without routing again.
 
 Run X6: post-route repair on R4, with the route run again after DRT-1231
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 X6 is the fix stage of commit ff460ea (repair on, margins 10% and 10 ps,
 and a route that stops on DRT-1231 run again in the same session with the

@@ -8,142 +8,142 @@ the clock tree, nor overflow and DRC before routing. Cells are those of the
 stage's database, buffers, taps and scan flops included. Every figure that
 involves SRAM timing rests on their typical-only views and is an estimate.
 
-===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
-run  change                        stage    WNS ps  TNS ps   hold   overflow  DRC     cells    cell area
-===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
-S1   first synthesis, LANES = 1    synth    .       .        .      .         .       99,516   12,839 um2
-P1   first placement               place    +20.6   0        .      .         .       107,013  14,147 um2
-P2   regressor multipliers shared  place    +2.7    0        .      .         .       104,301  13,977 um2
-P3   placement not timing driven   place    -2.7    -4.9     .      .         .       104,440  14,056 um2
-P4   parameter copies kept,        place    -5.7    -16.1    .      .         .       109,547  14,537 um2
-     Kogge-Stone adders
-C1   clock tree on P3              cts      -29.5   -346     +9.4   .         .       114,768  .
-G1   global route                  groute   .       .        .      yes       .       114,768  .
-G3   clock NDR removed             groute   -140.7  -24,230  -9.8   0         .       114,768  .
-P5   phase flags registered,       place    -0.5    -0.5     .      .         .       107,896  14,560 um2
-     SLVT read, scan_en free
-C2   SLVT tree, root buffer        cts      +0.4    0        +7.0   .         .       116,822  .
-G4   global route on C2            groute   -76.9   .        -47.4  0         .       .        .
-P6   rows in the pin channels      place    -2.0    -2.7     .      .         .       109,851  14,618 um2
-C3   balancing, centre repeaters   cts      +0.5    .        +10.0  .         .       .        .
-C4   balancing, halfway repeaters  cts      -0.4    -0.4     +9.1   .         .       117,317  .
-G5   global route on C4            groute   -46.3   -150.5   -7.7   0         .       118,500  .
-R1   detailed route, stopped       route    .       .        .      .         28,252  .        .
-R2   detailed route, 2 iterations  route    .       .        .      .         16,070  .        .
-F1   fill, extraction, 3 corners   finish   -91.6   -1,424   -6.3   .         16,070  112,030  15,539 um2
-W1   whole sign-off run on F1      signoff  -91.6   -1,424   -6.3   .         16,070  .        15,539 um2
-P9   grid of one-cut stacks, 2:1   place    -0.2    -0.2     .      .         .       112,868  14,862 um2
-     outline, rooms, port buffers
-C6   SRAM buffers at their pins    cts      -22.8   -68.1    +9.6   .         .       120,511  .
-G6   repair on incremental route   groute   .       .        .      .         .       .        .
-G7   repair on the full route      groute   -19.7   -266.8   +0.7   0         .       121,743  .
-R3   detailed route, normal        route    .       .        .      .         3       .        .
-     iterations
-X1   post-route repair, stopped    fix      -66.0   .        -5.0   .         .       .        .
-X2   repair, extraction apart,     fix      -66.0   .        -5.0   .         357     .        .
-     router stopped (DRT-1231)
-X3   X2, new cells padded          fix      -66.0   .        -5.0   .         315     .        .
-X4   scan tail and trunk only,     fix      -66.0   .        -5.0   .         28      .        .
-     router stopped (DRT-1231)
-F2   R3 unrepaired, fill,          finish   -66.0   -1,000   -5.0   .         3       114,373  15,845 um2
-     extraction, 3 corners
-S3   whole sign-off run on F2      signoff  -66.0   .        -9.2   .         3       .        15,845 um2
-P10  W2's placement, first stages  place    -0.2    -0.2     .      .         .       112,868  14,862 um2
-     two gates deep past buffers
-C7   trunk at three widths, no     cts      -15.1   -26.1    +9.3   .         .       120,468  .
-     rule on the clk port's net
-G8   slew and capacitance margin   groute   -20.4   -44.6    -2.6   0         .       127,672  .
-     25%, setup and hold 20 ps
-R4   detailed route of G8          route    .       .        .      .         0       .        .
-F3   R4, no post-route change,     finish   -57.8   -523.8   -4.5   .         0       120,302  16,328 um2
-     fill, extraction, 3 corners
-W2   whole sign-off run on F3      signoff  -57.8   -523.8   -4.5   .         0       .        16,328 um2
-X6   repair on R4, route again     fix      -57.8   .        -4.5   .         101     .        .
-     after DRT-1231, stopped
-P11  W3's placement, as P10        place    -0.2    -0.2     .      .         .       112,868  14,862 um2
-C8   W3's tree, as C7              cts      -15.1   -26.1    +9.3   .         .       120,468  .
-G9   W3's global route, as G8      groute   -20.4   -44.6    -2.6   0         .       127,672  .
-R5   detailed route of G9          route    .       .        .      .         0       .        .
-X7   X8's stage on R4, ended by    fix      -57.8   .        -4.5   .         .       .        .
-     a machine shutdown
-X8   repair at 15 ps margins, the  fix      +5.9    0        +10.4  .         0       127,969  .
-     whole block routed again
-F4   X8, fill, extraction,         finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
-     3 corners
-W3   whole sign-off run on F4      signoff  +5.9    0        +1.5   .         0       .        16,350 um2
-     (fails on stale pending
-     rows)
-W4   sign-off again in W3's build  signoff  +5.9    0        +1.5   .         0       .        16,350 um2
-H1   F4's SRAM hold checks with    final    .       .        +1.5   .         .       .        .
-     sign-off's derates
-E2   late change on F4, stopped    eco      +10.4   0        .      .         .       .        .
-     in its detailed route
-E3   E2 at 6 threads, stopped in   eco      +10.4   0        .      .         5,112   .        .
-     the route's 1st iteration
-P12  W5's placement, as P11        place    -0.2    -0.2     .      .         .       112,868  14,862 um2
-C9   W5's tree, as C8              cts      -15.1   -26.1    +9.3   .         .       120,468  .
-G10  W5's global route, as G9      groute   -20.4   -44.6    -2.6   0         .       127,672  .
-R6   detailed route of G10         route    .       .        .      .         0       .        .
-X9   W5's fix stage, as X8         fix      +5.9    0        +10.4  .         0       127,969  .
-F5   X9, fill, extraction          finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
-W5   whole sign-off run from an    signoff  +5.9    0        +1.5   .         0       .        16,350 um2
-     empty build/, SIGNOFF PASS
-I1   flow drop analysis on F5      final    .       .        .      .         .       .        .
-I2   I1, logic power 23.15 mW      final    .       .        .      .         .       .        .
-I3   I1, sign-off's cell powers    final    .       .        .      .         .       .        .
-I4   I1, 1.2 x 1.2 um feeds        final    .       .        .      .         .       .        .
-I5   I3 and I4                     final    .       .        .      .         .       .        .
-T1   exceptions of F5, shift,      final    .       .        .      .         .       .        .
-     scan_en held (incomplete)
-T2   exceptions of F5, shift       final    .       .        .      .         .       .        .
-T3   exceptions of F5, func        final    .       .        .      .         .       .        .
-T4   T3 with a widened crossing,   final    .       .        .      .         .       .        .
-     fails as it must
-E4   ECO rounds on F5, every new   eco      +5.6    0        +3.3   .         812     .        .
-     cell in its room, stopped
-E5   rooms half full, stalled      eco      +5.6    0        +3.3   .         662     .        .
-E6   crossing wires routed         eco      -171.0  -5,344   +3.6   .         0       .        .
-     again, both rounds
-E7   placement estimates, stopped  eco      -142.8  -2,290   +1.5   .         .       .        .
-     on GRT-0703 in its repair
-E8   route started after repair,   eco      +4.8    .        .      .         .       .        .
-     stopped on DRT-0222
-E9   wire loads, two repair        eco      -70.4   -873     +3.6   .         0       .        .
-     rounds on extraction
-E10  E9's first round, scan pins   eco      .       .        .      .         25      .        .
-     kept, trunk rule on, stopped
-E11  trunk held, test_mode at 0,   eco      .       .        .      .         .       .        .
-     stopped in its route
-E12  flavors kept in place, no     eco      -29.8   -514     +1.5   .         0       .        .
-     clones; crashed in round 2
-E12b E12's repair round without    eco      -29.8   -514     +1.5   .         0       .        .
-     buffer removal; GRT-0116
-E12c one repair round; stopped by  eco      .       .        .      .         .       .        .
-     the machine's shutdown
-T5   exceptions narrowed in        final    .       .        .      .         .       .        .
-     shift, on W5's database
-W6   release run from an empty     signoff  +5.9    0        +1.5   .         0       .        16,350 um2
-     build/ at 45e0256; frozen
-     PASS, ECO (E13) OPEN
-T6   exceptions of W6's frozen     final    .       .        .      .         .       .        .
-     database, both modes
-E13  release run W6's ECO stages,  eco      -29.8   -514     +1.5   .         0       .        .
-     E12c's scripts on W6's DB
-S11  sign-off of E13, alone        signoff  -29.8   -514     +1.5   .         0       .        16,418 um2
-     (4 stale pending rows)
-E14  repair rounds in own          eco      +1.1    0        +2.1   .         0       .        .
-     sessions, scan flops free
-S12  sign-off of E14               signoff  +1.1    0        +2.1   .         0       .        16,414 um2
-     (goals open)
-N1   own count of E14's rerouted   eco      .       .        .      .         .       .        .
-     nets (DEF against DEF)
-R1   release run from an empty     signoff  .       .        .      .         0       .        .
-     build/ at 6ff67e8; stages
-     equal W6 and E14, sign-off
-     stopped on memory
-V7   views of both of R1's         views    .       .        .      .         .       .        .
-     databases
-===  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
+====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
+run   change                        stage    WNS ps  TNS ps   hold   overflow  DRC     cells    cell area
+====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
+S1    first synthesis, LANES = 1    synth    .       .        .      .         .       99,516   12,839 um2
+P1    first placement               place    +20.6   0        .      .         .       107,013  14,147 um2
+P2    regressor multipliers shared  place    +2.7    0        .      .         .       104,301  13,977 um2
+P3    placement not timing driven   place    -2.7    -4.9     .      .         .       104,440  14,056 um2
+P4    parameter copies kept,        place    -5.7    -16.1    .      .         .       109,547  14,537 um2
+      Kogge-Stone adders
+C1    clock tree on P3              cts      -29.5   -346     +9.4   .         .       114,768  .
+G1    global route                  groute   .       .        .      yes       .       114,768  .
+G3    clock NDR removed             groute   -140.7  -24,230  -9.8   0         .       114,768  .
+P5    phase flags registered,       place    -0.5    -0.5     .      .         .       107,896  14,560 um2
+      SLVT read, scan_en free
+C2    SLVT tree, root buffer        cts      +0.4    0        +7.0   .         .       116,822  .
+G4    global route on C2            groute   -76.9   .        -47.4  0         .       .        .
+P6    rows in the pin channels      place    -2.0    -2.7     .      .         .       109,851  14,618 um2
+C3    balancing, centre repeaters   cts      +0.5    .        +10.0  .         .       .        .
+C4    balancing, halfway repeaters  cts      -0.4    -0.4     +9.1   .         .       117,317  .
+G5    global route on C4            groute   -46.3   -150.5   -7.7   0         .       118,500  .
+R1    detailed route, stopped       route    .       .        .      .         28,252  .        .
+R2    detailed route, 2 iterations  route    .       .        .      .         16,070  .        .
+F1    fill, extraction, 3 corners   finish   -91.6   -1,424   -6.3   .         16,070  112,030  15,539 um2
+W1    whole sign-off run on F1      signoff  -91.6   -1,424   -6.3   .         16,070  .        15,539 um2
+P9    grid of one-cut stacks, 2:1   place    -0.2    -0.2     .      .         .       112,868  14,862 um2
+      outline, rooms, port buffers
+C6    SRAM buffers at their pins    cts      -22.8   -68.1    +9.6   .         .       120,511  .
+G6    repair on incremental route   groute   .       .        .      .         .       .        .
+G7    repair on the full route      groute   -19.7   -266.8   +0.7   0         .       121,743  .
+R3    detailed route, normal        route    .       .        .      .         3       .        .
+      iterations
+X1    post-route repair, stopped    fix      -66.0   .        -5.0   .         .       .        .
+X2    repair, extraction apart,     fix      -66.0   .        -5.0   .         357     .        .
+      router stopped (DRT-1231)
+X3    X2, new cells padded          fix      -66.0   .        -5.0   .         315     .        .
+X4    scan tail and trunk only,     fix      -66.0   .        -5.0   .         28      .        .
+      router stopped (DRT-1231)
+F2    R3 unrepaired, fill,          finish   -66.0   -1,000   -5.0   .         3       114,373  15,845 um2
+      extraction, 3 corners
+S3    whole sign-off run on F2      signoff  -66.0   .        -9.2   .         3       .        15,845 um2
+P10   W2's placement, first stages  place    -0.2    -0.2     .      .         .       112,868  14,862 um2
+      two gates deep past buffers
+C7    trunk at three widths, no     cts      -15.1   -26.1    +9.3   .         .       120,468  .
+      rule on the clk port's net
+G8    slew and capacitance margin   groute   -20.4   -44.6    -2.6   0         .       127,672  .
+      25%, setup and hold 20 ps
+R4    detailed route of G8          route    .       .        .      .         0       .        .
+F3    R4, no post-route change,     finish   -57.8   -523.8   -4.5   .         0       120,302  16,328 um2
+      fill, extraction, 3 corners
+W2    whole sign-off run on F3      signoff  -57.8   -523.8   -4.5   .         0       .        16,328 um2
+X6    repair on R4, route again     fix      -57.8   .        -4.5   .         101     .        .
+      after DRT-1231, stopped
+P11   W3's placement, as P10        place    -0.2    -0.2     .      .         .       112,868  14,862 um2
+C8    W3's tree, as C7              cts      -15.1   -26.1    +9.3   .         .       120,468  .
+G9    W3's global route, as G8      groute   -20.4   -44.6    -2.6   0         .       127,672  .
+R5    detailed route of G9          route    .       .        .      .         0       .        .
+X7    X8's stage on R4, ended by    fix      -57.8   .        -4.5   .         .       .        .
+      a machine shutdown
+X8    repair at 15 ps margins, the  fix      +5.9    0        +10.4  .         0       127,969  .
+      whole block routed again
+F4    X8, fill, extraction,         finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
+      3 corners
+W3    whole sign-off run on F4      signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+      (fails on stale pending
+      rows)
+W4    sign-off again in W3's build  signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+H1    F4's SRAM hold checks with    final    .       .        +1.5   .         .       .        .
+      sign-off's derates
+E2    late change on F4, stopped    eco      +10.4   0        .      .         .       .        .
+      in its detailed route
+E3    E2 at 6 threads, stopped in   eco      +10.4   0        .      .         5,112   .        .
+      the route's 1st iteration
+P12   W5's placement, as P11        place    -0.2    -0.2     .      .         .       112,868  14,862 um2
+C9    W5's tree, as C8              cts      -15.1   -26.1    +9.3   .         .       120,468  .
+G10   W5's global route, as G9      groute   -20.4   -44.6    -2.6   0         .       127,672  .
+R6    detailed route of G10         route    .       .        .      .         0       .        .
+X9    W5's fix stage, as X8         fix      +5.9    0        +10.4  .         0       127,969  .
+F5    X9, fill, extraction          finish   +5.9    0        +10.4  .         0       120,599  16,350 um2
+W5    whole sign-off run from an    signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+      empty build/, SIGNOFF PASS
+I1    flow drop analysis on F5      final    .       .        .      .         .       .        .
+I2    I1, logic power 23.15 mW      final    .       .        .      .         .       .        .
+I3    I1, sign-off's cell powers    final    .       .        .      .         .       .        .
+I4    I1, 1.2 x 1.2 um feeds        final    .       .        .      .         .       .        .
+I5    I3 and I4                     final    .       .        .      .         .       .        .
+T1    exceptions of F5, shift,      final    .       .        .      .         .       .        .
+      scan_en held (incomplete)
+T2    exceptions of F5, shift       final    .       .        .      .         .       .        .
+T3    exceptions of F5, func        final    .       .        .      .         .       .        .
+T4    T3 with a widened crossing,   final    .       .        .      .         .       .        .
+      fails as it must
+E4    ECO rounds on F5, every new   eco      +5.6    0        +3.3   .         812     .        .
+      cell in its room, stopped
+E5    rooms half full, stalled      eco      +5.6    0        +3.3   .         662     .        .
+E6    crossing wires routed         eco      -171.0  -5,344   +3.6   .         0       .        .
+      again, both rounds
+E7    placement estimates, stopped  eco      -142.8  -2,290   +1.5   .         .       .        .
+      on GRT-0703 in its repair
+E8    route started after repair,   eco      +4.8    .        .      .         .       .        .
+      stopped on DRT-0222
+E9    wire loads, two repair        eco      -70.4   -873     +3.6   .         0       .        .
+      rounds on extraction
+E10   E9's first round, scan pins   eco      .       .        .      .         25      .        .
+      kept, trunk rule on, stopped
+E11   trunk held, test_mode at 0,   eco      .       .        .      .         .       .        .
+      stopped in its route
+E12   flavors kept in place, no     eco      -29.8   -514     +1.5   .         0       .        .
+      clones; crashed in round 2
+E12b  E12's repair round without    eco      -29.8   -514     +1.5   .         0       .        .
+      buffer removal; GRT-0116
+E12c  one repair round; stopped by  eco      .       .        .      .         .       .        .
+      the machine's shutdown
+T5    exceptions narrowed in        final    .       .        .      .         .       .        .
+      shift, on W5's database
+W6    release run from an empty     signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+      build/ at 45e0256; frozen
+      PASS, ECO (E13) OPEN
+T6    exceptions of W6's frozen     final    .       .        .      .         .       .        .
+      database, both modes
+E13   release run W6's ECO stages,  eco      -29.8   -514     +1.5   .         0       .        .
+      E12c's scripts on W6's DB
+S11   sign-off of E13, alone        signoff  -29.8   -514     +1.5   .         0       .        16,418 um2
+      (4 stale pending rows)
+E14   repair rounds in own          eco      +1.1    0        +2.1   .         0       .        .
+      sessions, scan flops free
+S12   sign-off of E14               signoff  +1.1    0        +2.1   .         0       .        16,414 um2
+      (goals open)
+N1    own count of E14's rerouted   eco      .       .        .      .         .       .        .
+      nets (DEF against DEF)
+W7    release run 1.0 from an       signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+      empty build/ at 6ff67e8;
+      frozen PASS, ECO (E14's DB)
+      OPEN on two goals
+V7    views of both of W7's         views    .       .        .      .         .       .        .
+      databases
+====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
 (S1), Placement (P1 to P4), Clock tree and global route (C1, G1 to G3),
@@ -243,6 +243,8 @@ repair stage on E13's first round with two repair rounds, each in a
 session of its own, and scan flops free to be sized, and S12 is its
 sign-off run (Late change as an ECO, section Run E14). N1 counts, by eco/net_diff.py, the
 nets whose routing differs between W6's frozen DEF and E14's (Late change
-as an ECO, section Rerouted nets counted from the DEFs). R1 is release
-1.0's run (Whole sign-off run, section Run R1). V7 builds the views of R1's two
+as an ECO, section Rerouted nets counted from the DEFs). W7 is release
+1.0's run (Whole sign-off run, sections Run W7 and W7 resumed and
+finished); its row gives the frozen database's sign-off figures, and its
+ECO database, equal to E14's, has S12's. V7 builds the views of W7's two
 databases (Hand-off views of the frozen database, its last paragraph).

@@ -552,10 +552,13 @@ session's end cuts it, and recorded here. With the ECO's goals open, its
 ECO verdict will be SIGNOFF OPEN and make signoff will fail on it (the
 verdict check from commit 874bdcb), and the README says so.
 
-Run R1: the release run with E14's scripts
+Run W7: the release run with E14's scripts
 ------------------------------------------
 
-Run R1 is ``make -j2 signoff RECORD=1`` in an empty build/ (a new cache
+Run W7 was called R1 in the messages of commits 1cade53 to 0bef70f; the
+run table's R1 is an earlier detailed route.
+
+Run W7 is ``make -j2 signoff RECORD=1`` in an empty build/ (a new cache
 folder, build/ a link to it) at commit 6ff67e8, the first commit with
 E14's ECO scripts and the verdict check, started at 20:30 on 25 December
 at the start of a session. Its log and build stay outside the repository.
@@ -573,7 +576,7 @@ netlists as W6's.
 Stage times in seconds, from build/flow/reports/times.txt, against W6's:
 
 ==============  ======  ======
-stage           R1      W6
+stage           W7      W6
 ==============  ======  ======
 synth           383     403
 floorplan to    268     315
@@ -598,7 +601,7 @@ repair round). The first round's routed database (build/eco/route.odb),
 its lists and reports equal those of E13, on which E14 ran, and its SPEF
 differs only in the date line. The ECO database's final.odb, final.v and
 final.def equal E14's byte for byte, and so does every report that the
-ECO's stages write, so R1's ECO database is E14's, which sign-off run S12b
+ECO's stages write, so W7's ECO database is E14's, which sign-off run S12b
 judged SIGNOFF OPEN on the two goals only.
 
 The two sign-off runs started side by side at about 01:29. At 01:47:37 the
@@ -613,13 +616,120 @@ slack, corners, gatesim, power, macros, constrained, exceptions, clocks,
 sdc) and the ECO database's 8 (lock, design, size, structure, equiv,
 crossings, frozen, grid); no verdict was reached and nothing was recorded.
 The session had to land within six hours of its start (20:27), which left
-no room for the 65 minutes of sign-off and final checks, so R1 was not
+no room for the 65 minutes of sign-off and final checks, so W7 was not
 restarted in this session.
 
-Every stage of both databases is finished in R1's build. R1 is to be
+Every stage of both databases is finished in W7's build. W7 is to be
 resumed there with the same command and no stage input changed, so that
 make runs only the two sign-off runs and the final checks, alone on the
-machine. W6's two sign-off runs side by side fitted in memory; R1's did
+machine. W6's two sign-off runs side by side fitted in memory; W7's did
 not, so the resume passes ``SIGNOFF_CORES=4`` on make's command line (each
 run's job count, six by default), which changes no stage input, and is
 watched with a lower guard threshold.
+
+W7 resumed and finished
+~~~~~~~~~~~~~~~~~~~~~~~
+
+W7 was resumed at 02:27 on 26 December, at the start of a session, in the
+same build with ``make -j2 signoff RECORD=1 SIGNOFF_CORES=4``, alone on the
+machine, under the same memory guard with its threshold at 1,200 MB. The
+checkout was at commit 0bef70f, whose stage inputs (rtl, tb, tests,
+model, models, constraints, flow, scripts, doc, design.json, the Makefile
+and the two patches in eco/) equal 6ff67e8's: ``git diff 6ff67e8`` over
+them is empty, and only records differ. Make ran no stage again: every
+stage hash matched, and its log shows only the patched copy's make
+entering and leaving.
+
+=====================  ===================  ====================================
+step                   time                 result
+=====================  ===================  ====================================
+frozen sign-off        02:27 to 03:09 (41   **SIGNOFF PASS dpd_reconf: 28
+                       minutes)             passed**; not applicable: frozen,
+                                            antenna, rebuilt, levels, faults,
+                                            record
+ECO sign-off           02:27 to 03:32 (65   **SIGNOFF OPEN dpd_reconf_eco (not
+                       minutes)             signed off): 28 passed; open:
+                                            goals**; not applicable: antenna,
+                                            rebuilt, levels, faults, record
+final checks, both     03:32 to 03:42 (10   frozen: pass; ECO: pass
+                       minutes)
+make                   exit 2 at 03:42      ``make signoff: failed: verdicts``
+=====================  ===================  ====================================
+
+The two sign-off runs ran side by side. The ECO's two open items are its
+goals, as in S12b::
+
+    OPEN  goals        5 of 7 items passed, 0 s
+            fail cells_added/max: 806 (at most 800)
+            fail nets_rerouted: 4035 (at most 3800)
+
+Sign-off's figures (the runs' ``figures:`` lines)::
+
+    frozen: bench_row_cycles=465 synth_cells=1.0238e+05 die_area_um2=51098
+      core_area_um2=49045 cell_area_um2=16350 wire_length_um=9.474e+05
+      power_mw=180.75 period_ns=1.111 setup_slack_ns=0.0059
+      hold_slack_ns=0.001484 timed_endpoints=58268 exceptions=12
+      excepted_endpoints=234 max_delays_ns=4.111
+    ECO:    bench_row_cycles=465 synth_cells=1.0526e+05 die_area_um2=51098
+      core_area_um2=49045 cell_area_um2=16414 wire_length_um=9.6582e+05
+      power_mw=180.83 period_ns=1.111 setup_slack_ns=0.001051
+      hold_slack_ns=0.002108 timed_endpoints=58380 exceptions=12
+      excepted_endpoints=234 max_delays_ns=4.111
+
+From the ECO run's report (build/signoff/dpd_reconf_eco/report.json):
+cells moved 101 (at most 800, passed), cells removed 243, cells added 806
+(at least 28, passed; at most 800, failed). Sign-off's ir check gives
+both databases the same drop, 2.8336% on VDD and 2.443% on VSS, at the
+clock buffer of factor bank 2's SRAM.
+
+Both runs wrote their rows of runs/signoff.csv (``--record``); the file
+came out equal to the committed one byte for byte, whose frozen row W6
+and whose ECO row S12b wrote, so W7 records no new figure. The slowest
+checks were the ECO's mutants (3,910 s), drc (3,632 s) and routing
+(3,324 s), and the frozen block's drc (2,256 s) and slack (1,127 s).
+
+The memory: a sampler outside the repository read MemAvailable every 20
+seconds from 02:30 to 03:45; its lowest reading was 10,621 MB at 02:52,
+against 2,569 MB when the guard stopped the first attempt at the default
+six jobs a run. At four jobs a run the two sign-off runs fit side by side
+on this machine (47 GB) with about 10 GB to spare.
+
+The final checks, from the run's log:
+
+======================  ===============================  ===============================
+check                   frozen block                     ECO database
+======================  ===============================  ===============================
+scan shift              PASS, 16 chains, 1,929 cycles    PASS, 16 chains, 1,949 cycles
+                        (264 s), 13,678 flops            (236 s), the 28 new flops on
+                                                         chains 5 to 7
+four-state simulation   PASS, 998 clk and 269 ring_clk   PASS, the same counts, on the
+                        cycles without X or Z, 7 reads   patched copy's netlist (27 s)
+                        (31 s)
+clk insertion SS/TT/FF  346.4 / 278.9 / 243.9 ps         347.0 / 279.4 / 244.4 ps
+clk skew SS/TT/FF       72.1 / 59.9 / 55.0 ps            72.0 / 59.8 / 54.9 ps
+ring_clk insertion      157.7 / 119.1 / 99.3 ps          159.8 / 121.0 / 100.8 ps
+SS/TT/FF
+ring_clk skew SS/TT/FF  15.4 / 12.0 / 10.0 ps            16.0 / 12.9 / 11.1 ps
+SLVT share              3.6% (limit 32%)                 4.3%
+core utilization        60.5%                            60.6%
+======================  ===============================  ===============================
+
+The views of both databases were built in W7's build by run V7 before the
+resume (Hand-off views of the frozen database, its last paragraph); no
+stage has run since, so they are the views of these databases.
+
+W7's whole time: the stages of both databases 299 minutes (20:30 to
+01:29), then 75 minutes of sign-off and final checks after the resume,
+so about 6 hours 15 minutes without the stopped first attempt (18
+minutes, 01:29 to 01:47). The default of six jobs a sign-off run does
+not fit beside the other run's drc on this machine; four do.
+
+Verdict of release run W7, which is release 1.0 (commit 6ff67e8): the
+frozen block is signed off (SIGNOFF PASS, 28 passed, final checks pass).
+The ECO database is not signed off: SIGNOFF OPEN on the ECO's goals
+only, 806 cells added against at most 800 and 4,035 nets routed again
+against at most 3,800, both open after three attempts (E9, E12 and E13,
+E14; Late change as an ECO, section Run E14) and listed in
+signoff/pending; every other check of it passes, and so do its final
+checks. Make fails on the OPEN verdict, as it should. The release goes on
+from the best routed ECO database, E14's, which W7 rebuilt byte for byte.

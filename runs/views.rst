@@ -82,7 +82,7 @@ ps to cw_data[0] at 4.0 fF; 185 pins; 58 M9 straps of each supply). E14's
 database is not signed off (two ECO goals), so these too are the views of
 a database with open items.
 
-Run V7 built the views of both databases in release run R1's build after
+Run V7 built the views of both databases in release run W7's build after
 its sign-off runs had been stopped (``make views VIEWS_JOBS=4``, 02:06 to
 02:11 on 26 December, make ran no stage of either database). Both views
 checks passed, and each of the three check reports of each database equals

@@ -11,29 +11,41 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed and filled database of run F4 (see runs/). The
-frozen block signs off: run W5, `make signoff RECORD=1` from an empty
-build/ at commit f696103, ended **SIGNOFF PASS dpd_reconf: 28 passed** with
-the project's final checks passing, and the release run W6, `make -j2
-signoff RECORD=1` from an empty build/ at commit 45e0256 (resumed in the
-same build at 6b354d6 with no stage input changed), rebuilt it with the
-same stage figures and the same layout picture and again gave **SIGNOFF
-PASS dpd_reconf: 28 passed** and passing final checks (runs/signoff-run.rst).
-The late change's ECO database of that run (E13) is **not signed off**:
-W6's sign-off of it ended SIGNOFF OPEN dpd_reconf_eco with 27 checks
-passed, setup missing by 29.8 ps at SS and two of the ECO's goals missed
-(807 cells added against 800, 4,265 nets routed again against 3,800), while
-its function equals the patched RTL, its pins, outline and straps are the
-frozen block's, and its final checks pass (runs/eco.rst). A later ECO run,
-E14, whose scripts are now on main, meets setup (+1.1 ps at SS) and every
-other check, but still misses the two goals (806 cells added, 4,035 nets
-routed again) after three attempts. Release 1.0, which needs both
-databases signed off from one release run, is therefore not made. Its run
-R1, `make -j2 signoff RECORD=1` from an empty build/ at 6ff67e8, built
-both databases to GDS (the frozen block equal to W6's report for report,
-the ECO database equal to E14's byte for byte) and was stopped by a memory
-guard during its two sign-off runs; it is to be resumed in its build
-(runs/signoff-run.rst, section Run R1).
+The picture is the routed and filled frozen database, first drawn by run
+F4; release run W7 drew it again byte for byte (see runs/).
+
+**Release 1.0 is commit 6ff67e8**, built from an empty build/ and signed
+off by release run W7, `make -j2 signoff RECORD=1`, started at 20:30 on 25
+December, stopped by a memory guard during its two sign-off runs, and
+resumed in the same build at 02:27 on 26 December with `SIGNOFF_CORES=4`
+and no stage input changed (runs/signoff-run.rst, sections Run W7 and W7
+resumed and finished):
+
+- The frozen block is signed off: **SIGNOFF PASS dpd_reconf: 28 passed**,
+  and its final checks pass (scan shift through all 16 chains, four-state
+  simulation, clock, SLVT and utilization figures). Every stage report
+  equals that of the earlier release run W6, and the sign-off figures
+  equal W5's but for the narrowed exceptions.
+- The late change's ECO database is **not signed off**: **SIGNOFF OPEN
+  dpd_reconf_eco (not signed off): 28 passed; open: goals**. It misses
+  two of the ECO's goals, **806 cells added** against at most 800 and
+  **4,035 nets routed again** against at most 3,800, which three attempts
+  (E9, E12 and E13, E14) did not close; both stay in signoff/pending with
+  their cause. Its function equals the patched RTL (equiv), setup (+1.1
+  ps at SS) and hold (+2.1 ps at FF) are met, its pins, outline and straps
+  are the frozen block's, and its final checks pass. W7's ECO database is
+  run E14's byte for byte, the best of the three attempts, and the
+  release goes on from it with this item open. `make signoff` fails on
+  its verdict, as it should.
+- The hand-off views of both databases (GDS, netlist, LEF abstract,
+  Liberty and SPEF per corner, SDC per mode) build in W7's build, run V7
+  (runs/views.rst); the integration notes cover both.
+
+The earlier release runs are recorded in the same file: W5 signed the
+frozen block off at f696103 (**SIGNOFF PASS dpd_reconf: 28 passed**), and
+W6, at 45e0256, signed it off again and ended SIGNOFF OPEN for the ECO
+database of that time (E13: setup -29.8 ps at SS, 807 cells added, 4,265
+nets routed again).
 
 The RTL is frozen at commit 5121bc6, and the late change is kept apart from
 it as a patch in eco/ that the ECO flow applies to a copy. The die is
@@ -79,20 +91,20 @@ sign-off run), and run E14, the best ECO database (commit 1432e8f, merged
 as c2debdc, E13's first round with E14's repair rounds, in a copy of W6's
 build, judged by sign-off run S12). Neither is signed off:
 
-| target | required | E13 (release run W6) | E14 (best) | runs |
+| target | required | E13 (release run W6, 45e0256) | E14, rebuilt by release run W7 (6ff67e8): release 1.0 | runs |
 |---|---|---|---|---|
-| function | equal to the patched RTL | equiv passes (scan_en held at 0); bench, gatesim and rtl pass on the patched copy | the same | W6, S12 |
-| setup at SS, extracted | slack 0 | **-29.8 ps**, 35 of 29,116 endpoints (sample_data[3] to u_regressor.term_i_part[0][17]) | +1.1 ps (setup_slack_ns 0.001051) | W6, S12 |
-| hold at FF, extracted | slack 0 | +1.5 ps | +2.1 ps | W6, S12 |
-| clock insertion delay, SS / TT / FF | 350 ps | 347.1 / 279.5 / 244.4 ps | 347.0 / 279.4 / 244.4 ps | E13, E14 final checks |
-| clock skew, SS / TT / FF | 80 ps | 72.1 / 59.9 / 54.9 ps | 72.0 / 59.8 / 54.9 ps | E13, E14 final checks |
-| SLVT share | at most 32% | 4.4% | 4.3% | E13, E14 |
-| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (as frozen) | 2.83% VDD, 2.44% VSS (as frozen) | W6, S12 |
-| detailed route | 0 markers | 0 markers, 0 unrouted; routing, lvs, drc, parasitics pass | the same | W6, S12 |
-| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | frozen check passes | W6, S12 |
-| full scan | every flop on a chain | scan shift passes, 16 chains, new flops on chains 5 to 7 | the same | W6, E14 final checks |
-| cells added / moved | at most 800 / 800 (ECO goals) | **807** / 123 by sign-off (S11) | **806** / 101 by sign-off | W6, S12 |
-| nets routed again | at most 3,800 (ECO goal) | **4,265** by sign-off | **4,035** by sign-off | W6, S12 |
+| function | equal to the patched RTL | equiv passes (scan_en held at 0); bench, gatesim and rtl pass on the patched copy | the same | W6, S12, W7 |
+| setup at SS, extracted | slack 0 | **-29.8 ps**, 35 of 29,116 endpoints (sample_data[3] to u_regressor.term_i_part[0][17]) | +1.1 ps (setup_slack_ns 0.001051) | W6, S12, W7 |
+| hold at FF, extracted | slack 0 | +1.5 ps | +2.1 ps | W6, S12, W7 |
+| clock insertion delay, SS / TT / FF | 350 ps | 347.1 / 279.5 / 244.4 ps | 347.0 / 279.4 / 244.4 ps | W6, W7 final checks |
+| clock skew, SS / TT / FF | 80 ps | 72.1 / 59.9 / 54.9 ps | 72.0 / 59.8 / 54.9 ps | W6, W7 final checks |
+| SLVT share | at most 32% | 4.4% | 4.3% | W6, W7 final checks |
+| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (as frozen) | 2.83% VDD, 2.44% VSS (as frozen) | W6, S12, W7 |
+| detailed route | 0 markers | 0 markers, 0 unrouted; routing, lvs, drc, parasitics pass | the same | W6, S12, W7 |
+| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | frozen check passes | W6, S12, W7 |
+| full scan | every flop on a chain | scan shift passes, 16 chains, new flops on chains 5 to 7 | the same | W6, W7 final checks |
+| cells added / moved | at most 800 / 800 (ECO goals) | **807** / 123 by sign-off (S11) | **806** / 101 by sign-off | W6, S12, W7 |
+| nets routed again | at most 3,800 (ECO goal) | **4,265** by sign-off | **4,035** by sign-off | W6, S12, W7 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -120,7 +132,8 @@ Closed:
   simulation, and the clock, SLVT and utilization figures. The release
   run W6 (from an empty build/ at 45e0256, stopped once by a session's end
   and resumed with no stage input changed) signed it off again, 28 checks
-  passed, with the same final checks passing.
+  passed, with the same final checks passing, and so did release 1.0's
+  run W7 at 6ff67e8.
 - Setup, hold and slew, by the post-route repair on extracted parasitics
   followed by a detailed route of the whole block from its guides (runs X8
   and X9, runs/routing.rst): setup from -57.8 to +5.9 ps at SS, hold from -4.5 to
@@ -140,7 +153,7 @@ Closed:
   and skew, feed points, the ring's chain and the reset lengths. Runs V1
   and V2 built them on the databases of F4 and of W5's F5, V4 and V5 on
   W6's frozen and ECO databases, V6 on E14's ECO database, V7 on both of
-  release run R1's databases, and each check passed (runs/views.rst).
+  release run W7's databases, and each check passed (runs/views.rst).
   The integration notes give the ECO database's clock per corner, the new
   flops' arrivals, its share of the IR budget, its unchanged pins and the
   register map's change; the ECO database's views are those of a database
@@ -193,34 +206,24 @@ Open:
   E9 (843 cells, 4,547 nets), E12 and E13 with no cloning or buffering in
   the setup repair and the clock trunk held (807, 4,265), and E14 (806,
   4,035). They stay in signoff/pending with these figures; the goals were
-  not changed. E14's final checks pass (scan shift through all 16 chains,
+  not changed. Release run W7 rebuilt E14's database byte for byte from
+  an empty build/ at 6ff67e8, and its sign-off ended **SIGNOFF OPEN
+  dpd_reconf_eco (not signed off): 28 passed; open: goals** with the same
+  figures; its final checks pass (scan shift through all 16 chains,
   four-state simulation, clock 347.0 / 279.4 / 244.4 ps insertion and
-  72.0 / 59.8 / 54.9 ps skew, SLVT 4.3%). E14 is not the database of a
-  release run: release run W6 made E13's (-29.8 ps at SS), since its
-  scripts predate E14's.
-- Release 1.0 is not made. Its run, W6, `make -j2 signoff RECORD=1` from
-  an empty build/ at commit 45e0256, started at 08:59 on 25 December, was
-  stopped at 14:48 with the session during its two sign-off runs, after
-  every stage to GDS of both databases, and was resumed at 16:02 in the
-  same build at commit 6b354d6, whose stage inputs are 45e0256's byte for
-  byte (only records and signoff/pending differ); make ran no stage again.
-  It gave SIGNOFF PASS for dpd_reconf and SIGNOFF OPEN for dpd_reconf_eco
-  (setup and two goals), and both databases' final checks passed. Make
-  exited 0 on the OPEN verdict, since the command exits 0 on it; from
-  commit 874bdcb make signoff fails unless both logs end in SIGNOFF PASS.
-  The whole run takes about 6 hours 25 minutes on this machine, more than
-  a session has to land in (runs/signoff-run.rst). The ECO's scripts have
-  changed since W6 (E14), so the release is run again: run R1, `make -j2
-  signoff RECORD=1` from an empty build/ at 6ff67e8, started at 20:30 on
-  25 December, built the frozen block to GDS in 186 minutes with every
-  stage report equal to W6's, and the ECO's stages in 117 minutes with a
-  database equal to E14's byte for byte. Its two sign-off runs side by side
-  then ran the machine's memory down, and the guard that started the run
-  stopped it at 01:47 after 23 of the frozen block's checks and 8 of the
-  ECO's had passed, with no verdict. The resume, with `SIGNOFF_CORES=4`
-  on make's command line and no stage input changed, is still to run; the
-  ECO's verdict will be SIGNOFF OPEN on the two goals, and make signoff
-  will then fail, as it should.
+  72.0 / 59.8 / 54.9 ps skew, SLVT 4.3%).
+- Release 1.0 is made with its ECO database not signed off (the item
+  above). Its run W7 (commit 6ff67e8) took 299 minutes for the stages of
+  both databases and, after a resume, 75 minutes for the two sign-off runs
+  and the final checks: about 6 hours 15 minutes on this machine, which
+  fits a session only when started at its start. The two sign-off runs
+  side by side fit in the machine's memory at four jobs each
+  (`SIGNOFF_CORES=4`; lowest free memory 10.6 GB in W7's resume), not at
+  the default of six (W7's first attempt fell to 2.6 GB and was stopped
+  by the memory guard). make signoff exits with an error on the ECO's
+  SIGNOFF OPEN verdict; the release run before it, W6, exited 0 on an OPEN
+  verdict, since the command exits 0 on it, which the verdict check from
+  commit 874bdcb has ended (runs/signoff-run.rst).
 - In S7 the bench, coverage, mutants, gate-level simulation and rtl checks
   read the patched copy while `make final-checks-eco` was writing it again,
   and failed on the frozen bench's and RTL's files. Runs S7c and S7d

@@ -4,6 +4,15 @@ CONFIG := signoff/dpd_reconf.toml
 # whole sign-off included, uses the same eight.
 THREADS ?= 8
 SIGNOFF_CORES ?= 6
+# make signoff runs the two configurations side by side; at six jobs each their drc
+# checks together ran the machine's 47 GB down to 2.6 GB free (release run W7's first
+# attempt), at four each the least free was 10.6 GB (its resume)
+SIGNOFF_PAIR_CORES ?= 4
+# make signoff's recipe reaches the final checks through this variable, not $(MAKE)
+# itself, so that `make -n signoff` prints the recipe instead of running it (make runs
+# every recipe line that names $(MAKE) even under -n; one such dry run started both
+# sign-off runs again in W7's build)
+SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory
 export TMPDIR ?= /tmp
 
 .PHONY: all check vectors schedule bench mutants early floorplan-check signoff final-checks final-checks-eco views eco-src eco-synth eco-bench eco long clean
@@ -56,13 +65,13 @@ ECO_CONFIG := signoff/dpd_reconf_eco.toml
 
 signoff: $(FLOW)/final.gds $(FLOW)/reports/final.png eco
 	@failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff_frozen.log 2>&1 & frozen=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff_eco.log 2>&1 & late=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_PAIR_CORES) $(if $(RECORD),--record) > build/signoff_frozen.log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_CORES) $(if $(RECORD),--record) > build/signoff_eco.log 2>&1 & late=$$!; \
 	wait $$frozen || failed="$$failed signoff"; \
 	wait $$late || failed="$$failed signoff-eco"; \
 	scripts/verdicts.sh build/signoff_frozen.log build/signoff_eco.log || failed="$$failed verdicts"; \
-	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \
-	$(MAKE) --no-print-directory final-checks-eco || failed="$$failed final-checks-eco"; \
+	$(SIGNOFF_SUBMAKE) final-checks || failed="$$failed final-checks"; \
+	$(SIGNOFF_SUBMAKE) final-checks-eco || failed="$$failed final-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # scan shift through every chain of the final netlist, four-state reset check, and the

@@ -714,6 +714,23 @@ SLVT share              3.6% (limit 32%)                 4.3%
 core utilization        60.5%                            60.6%
 ======================  ===============================  ===============================
 
+At 04:10, after the figures above had been read, a dry run (``make -n
+signoff``) in W7's build started both sign-off runs again: make runs every
+recipe line that names ``$(MAKE)`` even under ``-n``, and make signoff's
+single recipe line did. They were stopped at 04:14, before any verdict and
+without ``--record``, but each run empties its output folder first, so
+W7's own sign-off logs and reports (build/signoff_frozen.log,
+build/signoff_eco.log and build/signoff/) are no longer in its build; the
+lines and figures quoted in this section were read from them before that,
+and make's own log of the resume, outside the repository, keeps the
+verdict lines and the final checks. No stage output, view or final-check
+output changed (no other file in the build is newer than the resume's
+log). The next commit reaches the final checks through a variable, so
+that ``make -n signoff`` prints the recipe without running it (tried on a
+copy of the Makefile, scripts and configurations with the prerequisites
+taken as old: it printed the two ``signoff run`` lines and started
+nothing).
+
 The views of both databases were built in W7's build by run V7 before the
 resume (Hand-off views of the frozen database, its last paragraph); no
 stage has run since, so they are the views of these databases.

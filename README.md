@@ -220,7 +220,7 @@ Open:
   side by side fit in the machine's memory at four jobs each
   (`SIGNOFF_CORES=4`; lowest free memory 10.6 GB in W7's resume), not at
   the six of that time (W7's first attempt fell to 2.6 GB and was stopped
-  by the memory guard); from commit deede01's successor, make signoff
+  by the memory guard); from commit 5ba2749 make signoff
   runs them at four each (`SIGNOFF_PAIR_CORES`). make signoff exits with an error on the ECO's
   SIGNOFF OPEN verdict; the release run before it, W6, exited 0 on an OPEN
   verdict, since the command exits 0 on it, which the verdict check from

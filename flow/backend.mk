@@ -50,7 +50,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb
 
 gds: $(FLOW)/final.gds
 
-$(FLOW)/reports/final.png: $(FLOW)/final.odb
+$(FLOW)/reports/final.png: $(FLOW)/final.odb $(FLOW)/picture.stamp
 	$(call run_step,picture_final,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
 picture-final: $(FLOW)/reports/final.png

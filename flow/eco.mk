@@ -106,10 +106,12 @@ $(ECO)/final.gds: $(ECO)/final.odb
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-$(ECO)/reports/final.png: $(ECO)/final.odb flow/eco_picture.tcl
+$(ECO)/picture.stamp: HASHED = flow/eco_picture.tcl
+$(ECO)/reports/final.png: $(ECO)/final.odb $(ECO)/picture.stamp
 	$(call eco_step,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_picture.tcl)
 
 # clock, SLVT and utilization reports of the final ECO database, as the finish stage
 # writes them for the frozen one
-$(ECO)/reports/finish.rpt: $(ECO)/final.odb flow/eco_reports.tcl scripts/clock_report.tcl scripts/cell_report.tcl
+$(ECO)/reports.stamp: HASHED = flow/eco_reports.tcl scripts/clock_report.tcl scripts/cell_report.tcl $(STAGE_COMMON)
+$(ECO)/reports/finish.rpt: $(ECO)/final.odb $(ECO)/reports.stamp
 	$(call eco_step,reports,$(OPENROAD) flow/eco_reports.tcl)

@@ -36,6 +36,19 @@ $(FLOW)/%.hash: FORCE
 	@sha256sum $(hash_inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The steps that only read a database (pictures, reports, mode checks, views) take
+# their scripts through a stamp in the build, rewritten only when the content of the
+# files in its HASHED changes, so that a new checkout does not redo them.
+%.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(HASHED) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FLOW)/modes.stamp: HASHED = flow/modes.tcl $(STAGE_COMMON)
+$(FLOW)/grid_tracks.stamp: HASHED = scripts/check_floorplan.py scripts/feed_points.py signoff/dpd_reconf.sources.toml
+$(FLOW)/ir.stamp: HASHED = flow/ir.tcl flow/settings.tcl
+$(FLOW)/picture.stamp: HASHED = flow/picture.tcl
+$(FLOW)/picture_grid.stamp: HASHED = flow/picture_grid.tcl
+
 # Each step is timed into reports/times.txt, and its log is shown when it fails.
 define run_step
 	@echo "flow: $(1)"
@@ -58,14 +71,14 @@ endef
 $(foreach stage,$(filter-out floorplan,$(STAGES)),$(eval $(call stage_rule,$(stage))))
 
 # both modes on the placed design, with check_setup
-$(FLOW)/modes.done: $(FLOW)/place.odb
+$(FLOW)/modes.done: $(FLOW)/place.odb $(FLOW)/modes.stamp
 	$(call run_step,func,MODE=func CHECKPOINT=place $(OPENROAD) flow/modes.tcl)
 	$(call run_step,shift,MODE=shift CHECKPOINT=place $(OPENROAD) flow/modes.tcl)
 	@touch $@
 
 # Tracks that the grid's via stacks close, layer by layer, and the chip top's feed
 # points, which the sign-off configuration includes and must match the grid.
-$(FLOW)/reports/grid_tracks.rpt: $(FLOW)/grid.odb scripts/check_floorplan.py scripts/feed_points.py signoff/dpd_reconf.sources.toml
+$(FLOW)/reports/grid_tracks.rpt: $(FLOW)/grid.odb $(FLOW)/grid_tracks.stamp
 	openroad -exit -no_init -python scripts/check_floorplan.py --tracks $(FLOW)/grid.odb > $@.new || { cat $@.new; exit 1; }
 	openroad -exit -no_init -python scripts/feed_points.py --check $(FLOW)/grid.odb signoff/dpd_reconf.sources.toml >> $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -75,17 +88,17 @@ feed-points: $(FLOW)/grid.odb
 	openroad -exit -no_init -python scripts/feed_points.py $(FLOW)/grid.odb signoff/dpd_reconf.sources.toml
 
 # the flow's own static drop, with the chip top's feed points
-$(FLOW)/reports/ir_%.rpt: $(FLOW)/%.odb flow/ir.tcl
+$(FLOW)/reports/ir_%.rpt: $(FLOW)/%.odb $(FLOW)/ir.stamp
 	$(call run_step,ir_$*,IR_DB=$(FLOW)/$*.odb IR_STAGE=$* $(OPENROAD) flow/ir.tcl)
 	@cat $@
 
-$(FLOW)/reports/place.png: $(FLOW)/place.odb
+$(FLOW)/reports/place.png: $(FLOW)/place.odb $(FLOW)/picture.stamp
 	$(call run_step,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
 flow-times:
 	@awk '{ last[$$1] = $$2 } END { for (step in last) { print step, last[step]; total += last[step] } print "total", total }' $(FLOW)/reports/times.txt
 
-$(FLOW)/reports/grid_closeup.png: $(FLOW)/grid.odb flow/picture_grid.tcl
+$(FLOW)/reports/grid_closeup.png: $(FLOW)/grid.odb $(FLOW)/picture_grid.stamp
 	$(call run_step,picture_grid,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture_grid.tcl)
 
 picture-grid: $(FLOW)/reports/grid_closeup.png

@@ -6,7 +6,8 @@ VIEWS_JOBS ?= 4
 
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
-VIEWS_INPUTS := flow/views.tcl $(STAGE_COMMON)
+VIEWS_INPUTS := $(VIEWS_OUT)/inputs.stamp
+$(VIEWS_OUT)/inputs.stamp: HASHED = flow/views.tcl $(STAGE_COMMON)
 views_base := $(VIEWS_OUT)/dpd_reconf
 views_files := $(views_base).gds $(views_base).v $(views_base)_pg.v $(views_base).lef \
   $(foreach corner,$(VIEWS_CORNERS),$(views_base)_$(corner).lib $(views_base)_$(corner).spef) \
@@ -54,8 +55,8 @@ $(views_base)_%.sdc: $(views_base)_ss.spef $(VIEWS_DB) $(VIEWS_INPUTS)
 	$(call views_step,$*,VIEWS_STEP=sdc MODE=$* $(views_openroad),$@)
 
 # read-backs: abstract and models against the database, and each mode's SDC
-$(VIEWS_OUT)/reports/check.rpt: $(views_base).lef $(foreach corner,$(VIEWS_CORNERS),$(views_base)_$(corner).lib) $(VIEWS_DB) flow/views.tcl
+$(VIEWS_OUT)/reports/check.rpt: $(views_base).lef $(foreach corner,$(VIEWS_CORNERS),$(views_base)_$(corner).lib) $(VIEWS_DB) $(VIEWS_INPUTS)
 	$(call views_step,check,VIEWS_STEP=check $(views_openroad),$@)
 
-$(VIEWS_OUT)/reports/check_%.rpt: $(views_base)_%.sdc $(VIEWS_DB) flow/views.tcl
+$(VIEWS_OUT)/reports/check_%.rpt: $(views_base)_%.sdc $(VIEWS_DB) $(VIEWS_INPUTS)
 	$(call views_step,check_$*,VIEWS_STEP=check_sdc MODE=$* $(views_openroad),$@)

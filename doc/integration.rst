@@ -147,11 +147,13 @@ frozen block, and a port skew (port_skew_ns) of 35.2 and 35.0 ps (sign-off
 runs S11 and S9); the clock-to-output of the timing models is 0.3 ps later
 at each corner (views run V5 against V4).
 
-The later ECO run E14, which is not a release run's database and misses
-two of the ECO's goals but meets setup and hold, gives 347.0, 279.4 and
-244.4 ps of insertion and 72.0, 59.8 and 54.9 ps of skew at SS, TT and FF,
-sign-off's clock latency 303.3 ps and port skew 35.1 ps (run S12), and
-timing models with the same clock-to-output as E13's (views run V6).
+The ECO database of release 1.0 is run E14's, which the release run W7
+rebuilt byte for byte. It meets setup and hold, misses two of the ECO's
+goals and is not signed off (SIGNOFF OPEN on the goals only, run W7). It
+gives 347.0, 279.4 and 244.4 ps of insertion and 72.0, 59.8 and 54.9 ps of
+skew at SS, TT and FF (W7's final checks), sign-off's clock latency 303.3
+ps and port skew 35.1 ps (runs S12 and S13), and timing models with the
+same clock-to-output as E13's (views runs V6 and V7).
 
 Sign-off's static drop on the ECO database is 2.83% on VDD and 2.44% on VSS
 (run S11), the frozen block's figures, at the same clock buffer of factor

@@ -141,6 +141,8 @@ W7    release run 1.0 from an       signoff  +5.9    0        +1.5   .         0
       empty build/ at 6ff67e8;
       frozen PASS, ECO (E14's DB)
       OPEN on two goals
+S13   both sign-off runs again in   signoff  +5.9    0        +1.5   .         0       .        16,350 um2
+      W7's build (logs lost)
 V7    views of both of W7's         views    .       .        .      .         .       .        .
       databases
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
@@ -246,5 +248,6 @@ nets whose routing differs between W6's frozen DEF and E14's (Late change
 as an ECO, section Rerouted nets counted from the DEFs). W7 is release
 1.0's run (Whole sign-off run, sections Run W7 and W7 resumed and
 finished); its row gives the frozen database's sign-off figures, and its
-ECO database, equal to E14's, has S12's. V7 builds the views of W7's two
+ECO database, equal to E14's, has S12's. S13 runs both sign-off runs again in W7's build after a dry run had
+overwritten W7's sign-off logs there (same section). V7 builds the views of W7's two
 databases (Hand-off views of the frozen database, its last paragraph).

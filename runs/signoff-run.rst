@@ -731,6 +731,21 @@ copy of the Makefile, scripts and configurations with the prerequisites
 taken as old: it printed the two ``signoff run`` lines and started
 nothing).
 
+Run S13 then ran both sign-off runs again in W7's build, to put sign-off's
+logs and reports back there: ``signoff run`` of each configuration at four
+jobs, side by side, without ``--record``, at commit c594aa7 (04:36 to
+05:47, no stage run). The frozen block ended **SIGNOFF PASS dpd_reconf:
+29 passed** at 05:19 (43 minutes; the record check, which W7's
+``--record`` made not applicable, passes against runs/signoff.csv), and
+the ECO database **SIGNOFF OPEN dpd_reconf_eco (not signed off): 29
+passed; open: goals** at 05:46 (70 minutes), with W7's figures line for
+line and the same two goal misses (806 cells added, 4,035 nets routed
+again). Its report gives the ECO database a clock latency of 303.3 ps
+and a port skew of 35.1 ps (302.4 and 35.0 ps frozen). The lowest free
+memory was 4,611 MB at 05:06, lower than in W7's resume because a copy of
+W7's build and a short make in it (commit 9ca92c1's test) shared the
+machine for part of the time.
+
 The views of both databases were built in W7's build by run V7 before the
 resume (Hand-off views of the frozen database, its last paragraph); no
 stage has run since, so they are the views of these databases.

@@ -221,7 +221,9 @@ Open:
   (`SIGNOFF_CORES=4`; lowest free memory 10.6 GB in W7's resume), not at
   the six of that time (W7's first attempt fell to 2.6 GB and was stopped
   by the memory guard); from commit 5ba2749 make signoff
-  runs them at four each (`SIGNOFF_PAIR_CORES`). make signoff exits with an error on the ECO's
+  runs them at four each (`SIGNOFF_PAIR_CORES`). Run S13, the same two
+  runs again in W7's build with a short make beside them, went down to
+  4.6 GB free, so nothing large should share the machine with them. make signoff exits with an error on the ECO's
   SIGNOFF OPEN verdict; the release run before it, W6, exited 0 on an OPEN
   verdict, since the command exits 0 on it, which the verdict check from
   commit 874bdcb has ended (runs/signoff-run.rst).
@@ -261,6 +263,8 @@ Open:
   over the 20 minutes aimed at, and synthesis takes 6 to 9 minutes of it.
   At commit c2debdc (with the verdict check's self-test) it passed in 825 s
   on a clean clone with an empty HOME, beside sign-off run S12.
+  At commit c594aa7, after release run W7, it passed in 827 s on a clean
+  clone with an empty HOME, the machine otherwise idle.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed. The difference lies in where

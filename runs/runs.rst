@@ -145,6 +145,8 @@ S13   both sign-off runs again in   signoff  +5.9    0        +1.5   .         0
       W7's build (logs lost)
 V7    views of both of W7's         views    .       .        .      .         .       .        .
       databases
+V8    views in a copy of W7's       views    .       .        .      .         .       .        .
+      build, content stamps
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -250,4 +252,6 @@ as an ECO, section Rerouted nets counted from the DEFs). W7 is release
 finished); its row gives the frozen database's sign-off figures, and its
 ECO database, equal to E14's, has S12's. S13 runs both sign-off runs again in W7's build after a dry run had
 overwritten W7's sign-off logs there (same section). V7 builds the views of W7's two
-databases (Hand-off views of the frozen database, its last paragraph).
+databases (Hand-off views of the frozen database, its last paragraph), and
+V8 repeats V7 in a copy of W7's build with the views' content stamps (the
+same record, its last paragraph).

@@ -89,3 +89,12 @@ checks passed, and each of the three check reports of each database equals
 V4's (the frozen block, W6's build) and V6's (the ECO database, E14's)
 byte for byte: 503.2, 375.0 and 305.3 ps to cw_data[0] at 4.0 fF for the
 frozen block, 185 pins, 58 M9 straps of each supply.
+
+Run V8 built the views of both databases in a copy of W7's build at
+commit 51cb5a1, the first with the views taking flow/views.tcl and the
+common stage inputs through a content stamp in the build rather than the
+checkout's dates (``make views VIEWS_JOBS=4``, 5.8 minutes; every views
+step ran once, since the stamps were new). Each of the three check
+reports of each database equals V7's byte for byte. With the date of every
+script, constraint file and flow file then touched and their content
+unchanged, a second ``make views`` ran no step (1.4 s).

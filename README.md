@@ -265,6 +265,9 @@ Open:
   on a clean clone with an empty HOME, beside sign-off run S12.
   At commit c594aa7, after release run W7, it passed in 827 s on a clean
   clone with an empty HOME, the machine otherwise idle.
+  At commit 51cb5a1, with the content stamps of the steps after the
+  stages, it passed in 823 s the same way, beside run V8 for its first
+  six minutes.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed. The difference lies in where

@@ -306,7 +306,7 @@ Other targets:
 | `make cts groute route fix finish` | clock tree, global and detailed routing, post-route repair, fill, final database and GDS |
 | `make scan-shift`, `make xcheck` | the scan shift simulation and the four-state simulation, with `-selftest` targets that must fail |
 | `make eco` | the late change on the frozen database: both rounds, fill, GDS, picture and the final reports of the ECO database in build/eco/ |
-| `make signoff` | every stage of both databases to GDS, the sign-off runs of dpd_reconf and dpd_reconf_eco side by side (`RECORD=1` adds `--record`), and the final checks of both: scan shift on each routed netlist with its chains, four-state simulation, clock, SLVT and utilization figures |
+| `make signoff` | every stage of both databases to GDS, the sign-off runs of dpd_reconf and dpd_reconf_eco side by side at four jobs each (`SIGNOFF_PAIR_CORES`; `RECORD=1` adds `--record`); it fails unless both end in SIGNOFF PASS, and the final checks of both: scan shift on each routed netlist with its chains, four-state simulation, clock, SLVT and utilization figures |
 | `make views` | the hand-off views of the frozen and the ECO database, in build/views/frozen and build/views/eco |
 | `make formal-mutants` | the formal checks of the surviving mutants, with a self-test that must fail |
 | `make figures-selftest` | the final figures' check must pass on a good copy of the reports and fail on each of three bad ones |

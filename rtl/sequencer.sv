@@ -250,7 +250,13 @@ module sequencer (
       STATE_WAIT_CMD: phase = 3'd1;
       STATE_CAPTURE: phase = 3'd2;
       STATE_PREPARE: phase = 3'd2;
-      STATE_SOLVE: phase = (solver_phase == 3'd0) ? 3'd3 : solver_phase;
+      // the solver is idle in the first cycle of a solve (SEED follows) and in the cycle
+      // of solver_done or solver_diag_error, which end back-substitution
+      STATE_SOLVE: begin
+        if (solver_done || solver_diag_error) phase = 3'd6;
+        else if (solver_phase == 3'd0) phase = 3'd3;
+        else phase = solver_phase;
+      end
       default: phase = 3'd7;
     endcase
   end

@@ -70,7 +70,8 @@
       "+test=path",
       "+test=event_busy",
       "+test=table_rewrite",
-      "+test=ring"
+      "+test=ring",
+      "+test=status_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -116,8 +116,8 @@
      write_register(PATHS, 16'hffff);
      expect_register(PATHS, 16'h0000);
      write_register(ROW_COUNT, 16'hffff);
-@@ -1411,63 +1446,483 @@
-     expect_register(CS_ROWS + 16'd30, 16'hbeef);
+@@ -1619,64 +1654,484 @@
+       fail($sformatf("%0d write-outs in run status_window", writeouts));
    endtask
  
 +  // late change
@@ -586,6 +586,7 @@
 -      "event_busy": run_event_busy();
 -      "table_rewrite": run_table_rewrite();
 -      "ring": run_ring();
+-      "status_window": run_status_window();
 -      default: fail($sformatf("no run named %s", test_name));
 -    endcase
 +    foreach (parts[i]) begin
@@ -616,6 +617,7 @@
 +        "event_busy": run_event_busy();
 +        "table_rewrite": run_table_rewrite();
 +        "ring": run_ring();
++        "status_window": run_status_window();
 +        "clip_d1": run_clip_count(CLIP_D1);
 +        "clip_d4": run_clip_count(CLIP_D4);
 +        "clip_saturate": run_clip_saturate();
@@ -637,7 +639,7 @@
      $finish;
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -29,15 +29,27 @@
+@@ -29,11 +29,14 @@
      3: CarrierSet(6, 8, 300, 1, True),
      4: CarrierSet(6, 7, 600, 1, True),
      5: CarrierSet(12, 8, 2040, 2, True),
@@ -649,7 +651,10 @@
      12: CarrierSet(6, 14, 1600, 1, True),
      13: CarrierSet(6, 8, 1350, 1, True),
 +    14: CarrierSet(6, 8, 400, 1, True),
- }
+     # run status_window: one row, and one row without regularization for the diagonal error
+     0: CarrierSet(1, 9, 3, 1, True),
+     15: CarrierSet(1, 0, 3, 1, True),
+@@ -41,6 +44,15 @@
  REWRITTEN_SHAPE = {"spacing": 2, "delay": 850}
  EMPTY = CarrierSet(0, 0, 0, 1, False)
  
@@ -665,7 +670,7 @@
  
  # capture signals
  
-@@ -89,6 +101,59 @@
+@@ -92,6 +104,59 @@
      return words
  
  
@@ -725,7 +730,7 @@
  # transform from tap spacing 4 to tap spacing 1
  
  def basis_row(capture, n, spacing):
-@@ -231,7 +296,7 @@
+@@ -234,7 +299,7 @@
  # runs
  
  def run_cases(captures, transforms):
@@ -734,7 +739,7 @@
      zero = [0] * model.SAMPLES
  
      def capture_of(path):
-@@ -275,6 +340,31 @@
+@@ -284,6 +349,31 @@
  
      # every row of the capture, clamped to 2,048 - n0
      runs["long"] = [model.Engine(transform_map).run_path(0, TABLE[2], capture_a)]
@@ -766,7 +771,7 @@
      return runs
  
  
-@@ -283,8 +373,10 @@
+@@ -292,8 +382,10 @@
      summary = []
  
      captures = (make_capture(SEED, 5), make_capture(SEED + 1, 3, FEEDBACK_GAIN_B))
@@ -777,7 +782,7 @@
  
      gram, cross = basis_products(captures[0])
      transform, saturated = quantize_transform(least_squares_transform(gram, cross))
-@@ -301,9 +393,12 @@
+@@ -310,9 +402,12 @@
      summary.append("and with a little noise added. Capture A has five tones and capture B three, and capture B's")
      summary.append("feedback is taken at a gain of %.1f, so that the inverse fit of its paths reaches full scale."
                     % FEEDBACK_GAIN_B)
@@ -791,7 +796,7 @@
          feedback = [abs(complex(*model.unpack(word)[0])) / 32768 for word in capture]
          summary.append("%-10s %13.3f %13.3f" % (label, math.sqrt(sum(value * value for value in feedback) / len(feedback)),
                                                  max(feedback)))
-@@ -314,6 +409,9 @@
+@@ -323,6 +418,9 @@
      for name, outcomes in runs.items():
          words = [word for outcome in outcomes for word in outcome["words"]]
          lines["expect_%s.hex" % name] = write_lines("expect_%s.hex" % name, words + [(1 << 42) - 1], 11)
@@ -801,7 +806,7 @@
  
      summary.append("Write-outs")
      summary.append("")
-@@ -323,7 +421,7 @@
+@@ -332,7 +430,7 @@
      summary.append("part and sign. Saturated counts the coefficients with a component at the Q2.15 limit, and zero")
      summary.append("those equal to zero.")
      summary.append("")
@@ -810,7 +815,7 @@
          "run", "path", "entry", "map", "rows", "banks", "clipped", "clamped", "result", "saturated", "zero"))
      banks_read = set()
      clipped_high = 0
-@@ -343,7 +441,7 @@
+@@ -352,7 +450,7 @@
                  result = "written"
                  full = sum(1 for wi, wq in coefficients if max(abs(wi), abs(wq)) >= 65535)
                  empty = sum(1 for value in coefficients if value == (0, 0))
@@ -818,8 +823,8 @@
 +            summary.append("%-20s %4d %5s %-11s %4d %5s %7s %7s %9s %9s %5s" % (
                  name, outcome["path"], entry, kind, outcome["rows"], ",".join("%d" % bank for bank in banks),
                  clip_text(outcome["clipped"]), "yes" if outcome["clamped"] else "no", result, full, empty))
-             expected_error = name == "zero" and outcome is outcomes[0]
-@@ -382,6 +480,37 @@
+             expected_error = ((name == "zero" and outcome is outcomes[0])
+@@ -392,6 +490,37 @@
                                                mapping_error(captures[0], coefficients, best_mapping(gram, cross, coefficients))))
  
      summary.append("")
@@ -857,9 +862,9 @@
      summary.append("Solver schedule")
      summary.append("")
      summary.append("The schedule model runs 100 workload rows with a regressor generator that answers in %d cycles"
-@@ -403,13 +532,16 @@
-         summary.append("Checks passed. Only the first path of run zero ends with the diagonal error, the second")
-         summary.append("write-out of run zero is all zero, and no other write-out is all saturated or all zero.")
+@@ -414,13 +543,16 @@
+         summary.append("status_window end with the diagonal error, the second write-out of run zero is all zero,")
+         summary.append("and no other write-out is all saturated or all zero.")
          summary.append("The feedback taps read every capture bank, and a mapped coefficient is clipped at the top")
 -        summary.append("of the I range.")
 +        summary.append("of the I range. At a gain shift of 0, capture C clips exactly the samples placed at the edges")
@@ -878,14 +883,13 @@
          handle.write("\n".join(summary) + "\n")
 --- a/design.json
 +++ b/design.json
-@@ -70,7 +70,9 @@
-       "+test=path",
+@@ -71,7 +71,8 @@
        "+test=event_busy",
        "+test=table_rewrite",
--      "+test=ring"
-+      "+test=ring",
-+      "+test=clip_d1,clip_d4,clip_saturate",
-+      "+test=gain_write_in_solve,clip_read_collide,clip_resets"
+       "+test=ring",
+-      "+test=status_window"
++      "+test=clip_d1,clip_d4,clip_saturate,status_window",
++      "+test=gain_write_in_solve,clip_read_collide,clip_resets",
      ],
      "timescale": "1ns/1ps"
    },

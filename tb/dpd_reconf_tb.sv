@@ -1411,6 +1411,214 @@ module dpd_reconf_tb;
     expect_register(CS_ROWS + 16'd30, 16'hbeef);
   endtask
 
+  // timed STATUS reads after the end of a capture
+
+  int read_delay [0:63];
+  logic [15:0] read_value [0:63];
+  int reads_taken;
+
+  // first clk edge after a frame's request edge, for a frame queued step ring words after the
+  // rise at base_rise; gap is the time from the request edge to that clk edge
+  function automatic real request_clk_edge(input real base_rise, input int step, input real clk_rise, output real gap);
+    real request_time;
+    real edge_time;
+
+    request_time = base_rise + (step + 5) * ring_period;
+    edge_time = clk_rise + ($floor((request_time - clk_rise) / clk_period) + 1.0) * clk_period;
+    gap = edge_time - request_time;
+    return edge_time;
+  endfunction
+
+  // The last sample is taken first_delay clk edges before the first clk edge that follows the
+  // first read's request edge. Further reads follow back to back, each on a ring step whose request
+  // edge lies more than 0.1 ns from any clk edge, so that every read reaches the core the same
+  // number of cycles after its request edge. read_delay holds each read's request in clk cycles
+  // after the edge that took the last sample. No read is sent after one that shows stop_phase.
+  task automatic capture_then_status(input int source, input int first_delay, input int count, input int stop_phase);
+    frame_words sent;
+    frame_words returned;
+    int unsigned base_step;
+    int unsigned start [0:63];
+    int step [0:63];
+    real base_rise;
+    real clk_rise;
+    real edge_time;
+    real gap;
+    real target;
+    logic [15:0] status;
+    int queued;
+    bit stopped;
+
+    // a frame is queued five ring words before its request edge, after the last sample
+    if (first_delay < 24)
+      fail($sformatf("timed read %0d cycles after the last sample: 24 at least", first_delay));
+
+    stream_capture(source, SAMPLES - 1);
+    while (ring_queue.size() != 0)
+      @(ring_word_done);
+    @(ring_word_done);
+    base_step = ring_step;
+    base_rise = last_ring_rise;
+    clk_rise = last_clk_rise;
+
+    // the first frame leaves room to send the last sample
+    step[0] = $rtoi((first_delay + 4) * clk_period / ring_period) + 2;
+    do begin
+      step[0] = step[0] + 1;
+      edge_time = request_clk_edge(base_rise, step[0], clk_rise, gap);
+    end while (gap <= 0.1 || gap >= clk_period - 0.1);
+    target = edge_time - first_delay * clk_period;
+    if (target - clk_period < $realtime + 0.5)
+      fail($sformatf("last sample %0d cycles before the read is already past", first_delay));
+    do
+      west_cycle();
+    while (last_clk_rise < target - 1.5 * clk_period);
+    cap_valid = 1'b1;
+    cap_data = sample(source, SAMPLES - 1);
+    samples_sent = SAMPLES;
+    west_cycle();
+    cap_valid = 1'b0;
+    cap_data = 64'h0;
+
+    sent = make_frame(1'b0, 4'h0, STATUS, 16'h0000);
+    queued = 0;
+    reads_taken = 0;
+    stopped = 1'b0;
+    while (reads_taken < queued || (!stopped && queued < count)) begin
+      if (!stopped && queued < count) begin
+        if (queued > 0) begin
+          step[queued] = step[queued - 1] + 15;
+          do begin
+            step[queued] = step[queued] + 1;
+            edge_time = request_clk_edge(base_rise, step[queued], clk_rise, gap);
+          end while (gap <= 0.1 || gap >= clk_period - 0.1);
+        end else begin
+          edge_time = request_clk_edge(base_rise, step[0], clk_rise, gap);
+        end
+        read_delay[queued] = $rtoi((edge_time - target) / clk_period + 0.5);
+        while (ring_step < base_step + step[queued])
+          @(ring_word_done);
+        if (ring_step != base_step + step[queued] || ring_queue.size() != 0)
+          fail($sformatf("timed read %0d missed its ring step", queued));
+        queue_frame(sent, start[queued]);
+        queued = queued + 1;
+      end
+      if (reads_taken < queued - 1 || stopped || queued == count) begin
+        collect_frame(start[reads_taken], returned);
+        check_response(sent, returned, status, read_value[reads_taken]);
+        if (status != DONE)
+          fail($sformatf("timed STATUS read %0d cycles after the last sample: status %0d", read_delay[reads_taken], status));
+        if (int'(read_value[reads_taken][4:2]) == stop_phase)
+          stopped = 1'b1;
+        reads_taken = reads_taken + 1;
+      end
+    end
+  endtask
+
+  // The phase that STATUS shows next to the end of back-substitution. A polling pass brackets
+  // the end between a read in MAP, SOLVE or BACKSUB and a read in the next phase, and a search
+  // between them, one timed read a reconvergence, ends on the last cycle of the path's solve and
+  // the first cycle after it. The solve has the same timing in every repeat, because the entry,
+  // map and capture are the same.
+  localparam int WINDOW_ENTRY = 0;
+  localparam int DIAGONAL_ENTRY = 15;
+  localparam int WINDOW_PROBES = 6;
+
+  function automatic bit in_solve(input logic [15:0] value);
+    return value[1:0] == 2'd0 && (int'(value[4:2]) == MAP || int'(value[4:2]) == SOLVE || int'(value[4:2]) == BACKSUB);
+  endfunction
+
+  task automatic status_window_pass(input int entry, input int source, input int next_phase, input int next_path);
+    int last_solve;
+    int first_next;
+    int probe_delay;
+    bit left_seed;
+    logic [15:0] value;
+    logic [15:0] last_solve_value;
+    int done_before;
+
+    // polling pass
+    done_before = writeouts;
+    carrier_event(4'(entry));
+    expect_status(WAIT_CMD, 0, 16'h0000, 16'h0000);
+    write_register(COMMAND, 16'h0000);
+    capture_then_status(source, 24, 64, next_phase);
+    last_solve = -1;
+    first_next = -1;
+    left_seed = 1'b0;
+    for (int read = 0; read < reads_taken; read++) begin
+      value = read_value[read];
+      if (in_solve(value))
+        left_seed = 1'b1;
+      if (left_seed && int'(value[4:2]) == 3 && value[1:0] == 2'd0)
+        fail($sformatf("STATUS %h %0d cycles after the last sample: SEED after path 0 left it", value, read_delay[read]));
+      if (first_next < 0 && in_solve(value)) begin
+        last_solve = read_delay[read];
+        last_solve_value = value;
+      end
+      if (last_solve >= 0 && first_next < 0 && int'(value[4:2]) == next_phase && int'(value[1:0]) == next_path)
+        first_next = read_delay[read];
+    end
+    if (last_solve < 0 || first_next < 0)
+      fail($sformatf("polling pass on entry %0d saw no solve followed by phase %0d", entry, next_phase));
+    if (first_next - last_solve > (1 << WINDOW_PROBES))
+      fail($sformatf("reads %0d and %0d cycles after the last sample are too far apart", last_solve, first_next));
+    if (next_phase == WRITEOUT)
+      wait_writeouts(done_before + 1, 10000);
+    else
+      wait_phase(next_phase, next_path, 8'h00, 20);
+
+    // search
+    for (int probe = 0; probe < WINDOW_PROBES; probe++) begin
+      probe_delay = (first_next - last_solve > 1) ? (last_solve + first_next) / 2 : last_solve;
+      done_before = writeouts;
+      carrier_event(4'(entry));
+      expect_status(WAIT_CMD, 0, 16'h0000, 16'h0000);
+      write_register(COMMAND, 16'h0000);
+      capture_then_status(source, probe_delay, 1, -1);
+      value = read_value[0];
+      if (in_solve(value)) begin
+        last_solve = probe_delay;
+        last_solve_value = value;
+      end else if (int'(value[4:2]) == next_phase && int'(value[1:0]) == next_path && probe_delay != last_solve) begin
+        first_next = probe_delay;
+      end else begin
+        fail($sformatf("STATUS %h %0d cycles after the last sample, between the solve %0d and phase %0d of path %0d %0d cycles after it",
+                       value, probe_delay, last_solve, next_phase, next_path, first_next));
+      end
+      if (next_phase == WRITEOUT)
+        wait_writeouts(done_before + 1, 10000);
+      else
+        wait_phase(next_phase, next_path, 8'h00, 20);
+    end
+    if (first_next - last_solve != 1)
+      fail($sformatf("reads %0d and %0d cycles after the last sample are not adjacent", last_solve, first_next));
+
+    // diagonal errors come from back-substitution too
+    if (int'(last_solve_value[4:2]) != BACKSUB)
+      fail($sformatf("STATUS %h in the last cycle of path 0, %0d cycles after the last sample", last_solve_value, last_solve));
+    $display("entry %0d: BACKSUB to phase %0d between %0d and %0d cycles after the last sample", entry, next_phase, last_solve, first_next);
+  endtask
+
+  task automatic run_status_window();
+    set_entry(WINDOW_ENTRY, rows_word(1, 9), shape_word(3, 1));
+    set_entry(DIAGONAL_ENTRY, rows_word(1, 0), shape_word(3, 1));
+
+    // a cold start, so that the passes map by copy
+    carrier_event(4'(WINDOW_ENTRY));
+    expect_status(WAIT_CMD, 0, 16'h0000);
+    serve_path(0, SOURCE_A);
+    wait_writeouts(1, 10000);
+    expect_status(WAIT_CMD, 1, COLD_START);
+
+    status_window_pass(WINDOW_ENTRY, SOURCE_A, WRITEOUT, 0);
+    expect_status(WAIT_CMD, 1, MAPPED_COPY, ALL_FLAGS & ~CANCELLED);
+    status_window_pass(DIAGONAL_ENTRY, SOURCE_ZERO, WAIT_CMD, 1);
+    expect_status(WAIT_CMD, 1, DIAGONAL_ERROR | MAPPED_COPY, ALL_FLAGS & ~CANCELLED);
+    if (writeouts != 1 + 1 + WINDOW_PROBES)
+      fail($sformatf("%0d write-outs in run status_window", writeouts));
+  endtask
+
   // main
 
   initial begin
@@ -1459,6 +1667,7 @@ module dpd_reconf_tb;
       "event_busy": run_event_busy();
       "table_rewrite": run_table_rewrite();
       "ring": run_ring();
+      "status_window": run_status_window();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

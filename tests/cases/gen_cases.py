@@ -34,6 +34,9 @@ TABLE = {
     11: CarrierSet(6, 8, 1100, 3, True),
     12: CarrierSet(6, 14, 1600, 1, True),
     13: CarrierSet(6, 8, 1350, 1, True),
+    # run status_window: one row, and one row without regularization for the diagonal error
+    0: CarrierSet(1, 9, 3, 1, True),
+    15: CarrierSet(1, 0, 3, 1, True),
 }
 REWRITTEN_SHAPE = {"spacing": 2, "delay": 850}
 EMPTY = CarrierSet(0, 0, 0, 1, False)
@@ -273,6 +276,12 @@ def run_cases(captures, transforms):
 
     runs["ring"] = []
 
+    # a cold start, then a polling pass and six timed reads, each a write-out by copy; then the
+    # same on zero samples without regularization, each a diagonal error
+    engine = model.Engine(transform_map)
+    runs["status_window"] = [engine.run_path(0, TABLE[0], capture_a) for solve in range(8)]
+    runs["status_window"] += [engine.run_path(0, TABLE[15], zero) for solve in range(7)]
+
     # every row of the capture, clamped to 2,048 - n0
     runs["long"] = [model.Engine(transform_map).run_path(0, TABLE[2], capture_a)]
     return runs
@@ -346,7 +355,8 @@ def main():
             summary.append("%-14s %4d %5s %-11s %4d %5s %7s %7s %9s %9s %5s" % (
                 name, outcome["path"], entry, kind, outcome["rows"], ",".join("%d" % bank for bank in banks),
                 clip_text(outcome["clipped"]), "yes" if outcome["clamped"] else "no", result, full, empty))
-            expected_error = name == "zero" and outcome is outcomes[0]
+            expected_error = ((name == "zero" and outcome is outcomes[0])
+                              or (name == "status_window" and outcome["entry"] == TABLE[15]))
             if (coefficients is None) != expected_error:
                 problems.append("%s path %d: unexpected diagonal result" % (name, outcome["path"]))
             if coefficients is not None and name != "zero":
@@ -400,8 +410,9 @@ def main():
     if problems:
         summary.append("Checks failed: %s." % "; ".join(problems))
     else:
-        summary.append("Checks passed. Only the first path of run zero ends with the diagonal error, the second")
-        summary.append("write-out of run zero is all zero, and no other write-out is all saturated or all zero.")
+        summary.append("Checks passed. Only the first path of run zero and the zero-sample paths of run")
+        summary.append("status_window end with the diagonal error, the second write-out of run zero is all zero,")
+        summary.append("and no other write-out is all saturated or all zero.")
         summary.append("The feedback taps read every capture bank, and a mapped coefficient is clipped at the top")
         summary.append("of the I range.")
 

@@ -75,8 +75,8 @@ Resets
 rst_n and ring_rst_n are asynchronous, active low, and reach only the
 block's reset synchronizers. Each may be asserted alone. The minimum lengths
 are in the specification, section Clocks, resets and modes (3 cycles of the
-reset's own clock, with the clock running). After ring_rst_n the ring host
-sends 16 idle words before the next frame to the engine.
+reset's own clock, with the clock running). After ring_rst_n is released the
+ring host sends 28 idle words before the next frame to the engine.
 
 Register ring
 -------------

@@ -112,10 +112,11 @@ status  meaning
 0x0005  error: the core did not answer within the frame (clk stopped)
 ======  ============================================================
 
-After ring_rst_n is released, and after a header whose bits 15:12 are not
-4'hA, the node passes words on unchanged and ignores them until it has seen
-16 consecutive zero words. It then takes the next non-zero word as a header.
-The host must send 16 idle words after it resets an engine's ring domain.
+After ring_rst_n is released the node stays in reset for up to 12 ring_clk
+cycles, with ring_out at zero. Then, and after a header whose bits 15:12 are
+not 4'hA, it passes words on unchanged and ignores them until it has seen 16
+consecutive zero words. It then takes the next non-zero word as a header.
+The host must send 28 idle words after it releases an engine's ring_rst_n.
 
 A core register access crosses to the clk domain through a four-phase
 handshake. The node takes the address at word 1 and the data at word 2, and
@@ -133,16 +134,21 @@ word 2.
 Framing rules:
 
 - While the node is in step, any non-zero word outside a frame is a header.
-  Inside a frame no word is taken as a header, and words 3 to 13 pass
+  Inside a frame no word is taken as a header, and words 1 to 13 pass
   unchanged.
 - The addressed node sends its header on with hop count 15.
 - While the node resyncs it passes every word unchanged, hop counts
-  included. This is why the host sends 16 idle words after a ring reset.
+  included. This is why the host sends 28 idle words after a ring reset.
 - Word 15 is zero unless the access is a read with status 0x0001.
-- Status 0x0002 is given when the clk domain was seen in reset at any time
-  during the frame. Status 0x0005 is given when no acknowledge came by word
-  13, or when the previous acknowledge was still high at word 3. Nothing is
-  done in either case.
+- Status 0x0002 is given when the clk domain was in reset at word 3 or
+  before the core took the request, and nothing was then done. An access
+  that the core took before a reset is answered with its own status, and the
+  reset then clears what it wrote, except a transform bank word.
+- While the clk domain is in reset every core address answers 0x0002.
+- Until rst_n has been applied with clk running, a core access answers
+  0x0002 or 0x0005.
+- Status 0x0005 is given when no acknowledge came by word 13, or when the
+  previous acknowledge was still high at word 3, and nothing is done.
 - A ring reset during a frame loses the frame. A core write already
   requested may or may not be done, and is never done twice. ring_out is
   zero from the first ring_clk edge after the internal ring reset asserts.
@@ -192,6 +198,14 @@ k          + (dnew-1)]
 k                                     k = 0 to 7
 =========  =================  ======  ===============================================
 
+Every core register reads 0 after rst_n, and RING_SCRATCH after ring_rst_n.
+The transform and coefficient banks keep their words.
+
+ROW_DRAIN reads 1 after a solve with rows. After a solve of no rows
+ROW_FILL, ROW_SPAN and ROW_DRAIN read 0. A cancelled solve is the last
+solve. The registers keep what it completed, with ROW_DRAIN at 0, until the
+next solve starts.
+
 The gain shift and the clip count belong to the late change (the
 specification, section Late change). In the database of the RTL freeze both
 read zero and ignore writes, and a write returns status 0x0001.
@@ -209,7 +223,7 @@ STATUS:
 =======  ========  ==============================================================
 bit      access    meaning
 =======  ========  ==============================================================
-1:0      r         path being served
+1:0      r         path being served, 0 in IDLE
 4:2      r         phase: 0 IDLE, 1 WAIT_CMD, 2 CAPTURE, 3 SEED, 4 MAP, 5 SOLVE,
                    6 BACKSUB, 7 WRITEOUT
 8        w1c       an event was refused (entry not valid)

@@ -188,10 +188,13 @@ phase      work                                                      cycles, one
 =========  ========================================================  ==================
 WAIT_CMD   wait for the capture command that names the path          host
 CAPTURE    store the next 2,048 valid sample pairs                   2,048 or more
-SEED       clear R and z, set the diagonal                           about 130
-MAP        w_new = T * w_old (900 complex MACs), copy or cold start  about 950
+SEED       clear R and z, set the diagonal                           129
+MAP        w_new = T * w_old (900 complex MACs), copy or cold start  909 through a
+                                                                     transform, 39
+                                                                     for a copy, 1
+                                                                     for a cold start
 SOLVE      one QR update per regressor row                           465 per row
-BACKSUB    solve R w = z (435 complex MACs, 30 scalings)             about 1,000
+BACKSUB    solve R w = z (435 complex MACs, 30 scalings)             765
 WRITEOUT   30 words to the actuator, then the swap strobe            31
 =========  ========================================================  ==================
 
@@ -229,6 +232,8 @@ Events and commands
   restarts the capture.
 - A diagonal error ends the path without write-out or swap, and the engine
   moves to the next path.
+- If several events are accepted during one write-out, the last one takes
+  effect.
 
 Solver schedule
 ---------------
@@ -397,7 +402,7 @@ ring_clk   ring_clk    4.0 ns (250 MHz), asynchronous    10 ns
 =========  ==========  ================================  =========
 
 Uncertainty is 30 ps for setup and 10 ps for hold. Setup is met at SS
-(0.63 V, 100 C) and hold at SS, TT and FF, with 5% OCV. The two domains
+(0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The two domains
 exchange data only through the ring node's handshake.
 
 Every flop of the core has a synchronous reset. rst_n resets the clk domain
@@ -408,6 +413,9 @@ internal reset follows its input by 3 cycles and outlasts it by at least 32
 clk cycles (clk domain) or 8 ring_clk cycles (ring domain). The stretch makes
 a reset of either domain outlast the other side's handshake, and each side
 returns its handshake to idle only after it has seen the other side idle.
+After rst_n is released the clk domain ignores its west inputs at the first
+35 clk edges and takes them from the 37th at the latest. After ring_rst_n is
+released the ring node is in reset for up to 12 ring_clk cycles.
 
 =============  ==============================  ===================================
 reset          minimum length (clock running)  what it clears

@@ -162,7 +162,7 @@ module xcheck_tb;
     if (core_countdown < 0) core_countdown = SETTLE;
     if (ring_countdown < 0) ring_countdown = SETTLE;
 
-    // the ring node resyncs on 16 idle words, the core stretches its reset
+    // the ring node leaves its reset and resyncs within 28 idle words, the core stretches its reset
     idle(40);
     ring_read(16'h0002, 16'h0001);
     ring_read(16'h0003, 16'h0001);
@@ -174,7 +174,7 @@ module xcheck_tb;
     idle(20);
     ring_read(16'h0010, 16'h0001);
 
-    // ring reset alone, then a read after 16 idle words
+    // ring reset alone, then a read after 32 idle words
     if (skip != "ring") ring_reset();
     idle(32);
     ring_read(16'h0003, 16'h0001);

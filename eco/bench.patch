@@ -889,7 +889,7 @@
        "+test=ring",
 -      "+test=status_window"
 +      "+test=clip_d1,clip_d4,clip_saturate,status_window",
-+      "+test=gain_write_in_solve,clip_read_collide,clip_resets",
++      "+test=gain_write_in_solve,clip_read_collide,clip_resets"
      ],
      "timescale": "1ns/1ps"
    },

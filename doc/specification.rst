@@ -593,11 +593,11 @@ clock and logic, are at most 32% of the cells, counted by
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5121bc6, the last change to rtl/: the
-regressor generator's phase flags registered a cycle early, which the worst
-paths of the first clock tree called for. Every later change to the RTL needs
-a reason from a report, a review finding or a failing test, and the late
-change below is made as an ECO on the closed block.
+The RTL is frozen at commit 5e60656, the last change to rtl/: STATUS shows
+BACKSUB in the cycle in which a solve ends, which a failing test called for.
+Every later change to the RTL needs a reason from a report, a review finding
+or a failing test, and the late change below is made as an ECO on the closed
+block.
 
 Late change
 -----------

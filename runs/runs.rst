@@ -147,6 +147,11 @@ V7    views of both of W7's         views    .       .        .      .         .
       databases
 V8    views in a copy of W7's       views    .       .        .      .         .       .        .
       build, content stamps
+P13   W8's placement, RTL of        place    +0.3    0        .      .         .       112,197  14,828 um2
+      5e60656
+C10   W8's tree                     cts      -28.4   -76.1    +9.4   .         .       119,690  .
+G11   W8's global route             groute   -7.7    -18.2    +12.7  0         .       126,791  .
+R7    W8's detailed route of G11    route    .       .        .      .         0       .        .
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -254,4 +259,7 @@ ECO database, equal to E14's, has S12's. S13 runs both sign-off runs again in W7
 overwritten W7's sign-off logs there (same section). V7 builds the views of W7's two
 databases (Hand-off views of the frozen database, its last paragraph), and
 V8 repeats V7 in a copy of W7's build with the views' content stamps (the
-same record, its last paragraph).
+same record, its last paragraph). P13, C10, G11 and R7 are the stages of run W8, the frozen
+block laid out again from an empty build/ at commit 5e60656 with the
+STATUS phase mend, stopped in its fix stage by the session's end (Whole
+sign-off run, section Run W8).

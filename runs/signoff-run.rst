@@ -765,3 +765,72 @@ E14; Late change as an ECO, section Run E14) and listed in
 signoff/pending; every other check of it passes, and so do its final
 checks. Make fails on the OPEN verdict, as it should. The release goes on
 from the best routed ECO database, E14's, which W7 rebuilt byte for byte.
+
+Run W8: the frozen block with the STATUS phase mend
+----------------------------------------------------
+
+Commit 5e60656 changes the RTL of both databases (record STATUS phase at the
+end of a solve), so both must be laid out and signed off again. The cache
+folder that held the builds of W6 and W7 was empty at the start of the
+session of 27 December, so the change could not be made as an ECO on their
+routed databases without building them again first. Run W8 lays the frozen
+block out anew instead: ``make -j2 build/flow/final.gds
+build/flow/reports/final.png eco THREADS=8`` in an empty build/ (a new
+cache folder, build/ a link to it), started at 02:27 at commit 5e60656.
+The patched copy's two syntheses ran beside the frozen synthesis. Later
+commits of the session change the bench, the vectors, the documents and
+the records, none of which is a stage input.
+
+Stage times from build/flow/reports/times.txt, in seconds, against W6's:
+
+==============  ======  ======
+stage           W8      W6
+==============  ======  ======
+synthesis       606     403
+floorplan to    461     315
+placement
+tree            1,051   388
+global route    7,151   4,441
+detailed route  4,842   3,783
+==============  ======  ======
+
+The tree ran beside local bench builds and a sign-off bench run, and the
+global route beside a CI run for about 30 of its 119 minutes. The detailed
+route ran alone (81 minutes, peak 38.6 GB). W8 reached the fix stage
+after 4 hours 6 minutes (02:27 to 06:33). W6's stages before it took 2
+hours 35 minutes by the times above.
+
+Figures of the stage reports, against W5's stages (the release 1.0
+database):
+
+==============================  ==================  =====================
+report                          W8                  W5
+==============================  ==================  =====================
+synthesis, cells                101,766             102,397
+place.rpt, WNS / TNS at SS      +0.3 / 0 ps         -0.2 / -0.2 ps
+place.rpt, cells                112,197             112,868
+cts.rpt, WNS / TNS, fast hold   -28.4 / -76.1 ps,   -15.1 / -26.1 ps,
+                                +9.4 ps             +9.3 ps
+clock tree at SS, skew          71.9 ps             72.1 ps
+groute.rpt, overflow            0                   0
+groute.rpt, WNS before / after  -37.1 / -7.7 ps     -44.5 / -20.4 ps
+repair
+groute.rpt, fast hold after     +12.7 ps            -2.6 ps
+repair
+hold buffers at global route    6,402               .
+route.rpt, markers / unrouted   0 / 0               0 / 0
+==============================  ==================  =====================
+
+The router's markers fell 25,771, 2,843, 1,636, 27, 5, 5 and 0 over its
+seven iterations. The fix stage (repair on extracted parasitics and a
+detailed route of the whole block) started at 06:33. Its extraction of the
+routed database gives -64.1 ps of setup at SS (TNS -501.6 ps) and +3.9 ps
+of hold at FF before repair, against -57.8 and -4.5 ps in X9 (fix_before.txt).
+
+The session had to land within six hours of its start (02:24), so W8 did
+not reach the finish stage, the frozen block's sign-off, the late change's
+ECO on its database or that database's sign-off in it. The session's stop
+ends the fix stage. Every stage before it is finished in W8's build, with
+its input hashes, so W8 can be resumed there with the same command and no
+stage input changed if the build is kept. If the build is lost, as W6's
+and W7's were, W8 starts again from an empty build/.

@@ -14,6 +14,21 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 The picture is the routed and filled frozen database, first drawn by run
 F4; release run W7 drew it again byte for byte (see runs/).
 
+**The current RTL is not yet laid out or signed off.** Commit 5e60656
+mends STATUS, which showed SEED in the one cycle in which a solve ends,
+after a write-out's back-substitution and after a diagonal error alike.
+Bench run status_window fails on the RTL before the mend and passes after
+it, in the frozen bench and in the patched copy's (runs/status-window.rst).
+Release 1.0 below is built from the RTL before the mend, so both of its
+databases have that fault. Run W8 lays the frozen block out again from an
+empty build/ at 5e60656. It finished synthesis, placement, the clock tree
+and global and detailed routing (0 markers, runs P13 to R7), and was
+stopped in the fix stage by the end of the session of 27 December, after
+the stage's extraction had given -64.1 ps of setup at SS before repair.
+The frozen block's finish and sign-off, the late change's ECO on W8's
+database and that database's sign-off are still to run (runs/signoff-run.rst,
+section Run W8).
+
 **Release 1.0 is commit 6ff67e8**, built from an empty build/ and signed
 off by release run W7, `make -j2 signoff RECORD=1`, started at 20:30 on 25
 December, stopped by a memory guard during its two sign-off runs, and
@@ -47,8 +62,9 @@ W6, at 45e0256, signed it off again and ended SIGNOFF OPEN for the ECO
 database of that time (E13: setup -29.8 ps at SS, 807 cells added, 4,265
 nets routed again).
 
-The RTL is frozen at commit 5121bc6, and the late change is kept apart from
-it as a patch in eco/ that the ECO flow applies to a copy. The die is
+The RTL is frozen at commit 5e60656 (release 1.0 has the RTL of 5121bc6),
+and the late change is kept apart from it as a patch in eco/ that the ECO
+flow applies to a copy. The die is
 319.68 x 159.84 um (exactly 2:1) and its core holds the frozen netlist at
 53.5% at the floorplan.
 
@@ -119,8 +135,9 @@ Closed:
   grid's findings GR-1 to GR-9 and the late change's R2-6 and GR-5 among
   them.
 - The bit-exact reference model and the schedule model, the vectors of the
-  bench runs, and the full RTL at one lane, frozen at 5121bc6, passing every
-  bench run against the model, with mutants and coverage above their bars.
+  bench runs, and the full RTL at one lane, frozen at 5e60656, passing every
+  bench run against the model, with mutants and coverage above their bars
+  (CI at e87324e).
 - The power grid of one-cut stacks on track with staggered rail taps
   (runs/power-grid.rst): the flow's drop with the chip top's feed points is
   1.60% and every layer's loss per column is within 10%.
@@ -173,6 +190,15 @@ Closed:
 
 Open:
 
+- The RTL of 5e60656, with the STATUS phase mend, is not laid out or
+  signed off, and neither is the late change's ECO on it. Run W8
+  took 4 hours 6 minutes from an empty build/ to the fix stage on this
+  machine, and both databases with their sign-off runs take longer than the
+  six hours in which a session must land (W7 took about 6 hours 15
+  minutes on a faster host). W8 can finish only in a resume
+  of its build, which stays outside the repository; the cache that held
+  W6's and W7's builds was found empty at the start of the session of 27
+  December.
 - Sign-off's hold figure is +1.5 ps, thin against the closing notes' 4 to
   6 ps difference between a block and the flat top. Its path (coefficient
   write register to the data pin of coefficient bank 0 at FF) and its cause
@@ -268,6 +294,9 @@ Open:
   At commit 51cb5a1, with the content stamps of the steps after the
   stages, it passed in 823 s the same way, beside run V8 for its first
   six minutes.
+  At commit e87324e, with bench run status_window, it passed in 1,509 s
+  (25 minutes) on a clean clone with an empty HOME, beside run W8's global
+  route, over the 20 minutes aimed at; its mutants check took 647 s.
 - Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
   flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed. The difference lies in where

@@ -48,7 +48,7 @@
        default: return {$urandom, $urandom};
      endcase
    endfunction
-@@ -596,6 +606,7 @@
+@@ -601,6 +611,7 @@
      logic reset_at_edge;
  
      last_clk_rise = $realtime;
@@ -56,7 +56,7 @@
      reset_at_edge = !rst_n;
      #(WEST_DRIVE);
  
-@@ -686,9 +697,11 @@
+@@ -691,9 +702,11 @@
      for (int n = 0; n < SAMPLES; n++) begin
        capture_a[n] = 64'h0;
        capture_b[n] = 64'h0;
@@ -68,7 +68,7 @@
      either = 64'h0;
      for (int n = 0; n < SAMPLES; n++)
        either = either | capture_a[n];
-@@ -699,6 +712,11 @@
+@@ -704,6 +717,11 @@
        either = either | capture_b[n];
      if (either == 64'h0)
        fail("tests/cases/capture_b.hex is missing or empty");
@@ -80,7 +80,7 @@
    endtask
  
    task automatic load_transform_vectors();
-@@ -714,6 +732,21 @@
+@@ -719,6 +737,21 @@
        fail("tests/cases/transform_0.hex is missing or empty");
    endtask
  
@@ -102,7 +102,7 @@
    // runs
  
    task automatic run_workload();
-@@ -1307,9 +1340,11 @@
+@@ -1312,9 +1345,11 @@
      write_register(TMAP + 16'd5, 16'hffff);
      expect_register(TMAP + 16'd5, 16'h0007);
      write_register(CTRL, 16'hffff);
@@ -116,7 +116,7 @@
      write_register(PATHS, 16'hffff);
      expect_register(PATHS, 16'h0000);
      write_register(ROW_COUNT, 16'hffff);
-@@ -1619,64 +1654,484 @@
+@@ -1616,64 +1651,484 @@
        fail($sformatf("%0d write-outs in run status_window", writeouts));
    endtask
  

@@ -467,6 +467,19 @@ module dpd_reconf_tb;
     stream_capture(source);
   endtask
 
+  // the last sample of a capture, taken at the clk edge at target
+  task automatic last_sample_at(input int source, input real target);
+    do
+      west_cycle();
+    while (last_clk_rise < target - 1.5 * clk_period);
+    cap_valid = 1'b1;
+    cap_data = sample(source, SAMPLES - 1);
+    samples_sent = SAMPLES;
+    west_cycle();
+    cap_valid = 1'b0;
+    cap_data = 64'h0;
+  endtask
+
   // timed ring write against the end of a capture
 
   // the node raises its request at the ring_clk edge that takes word 3, five edges after the
@@ -500,15 +513,7 @@ module dpd_reconf_tb;
     target = first_edge + offset * clk_period;
     if (target - clk_period < $realtime + 0.5)
       fail($sformatf("last sample %0d cycles after the request edge is already past", offset));
-    do
-      west_cycle();
-    while (last_clk_rise < target - 1.5 * clk_period);
-    cap_valid = 1'b1;
-    cap_data = sample(source, SAMPLES - 1);
-    samples_sent = SAMPLES;
-    west_cycle();
-    cap_valid = 1'b0;
-    cap_data = 64'h0;
+    last_sample_at(source, target);
 
     collect_frame(start, returned);
     check_response(sent, returned, status, read_data);
@@ -1470,15 +1475,7 @@ module dpd_reconf_tb;
     target = edge_time - first_delay * clk_period;
     if (target - clk_period < $realtime + 0.5)
       fail($sformatf("last sample %0d cycles before the read is already past", first_delay));
-    do
-      west_cycle();
-    while (last_clk_rise < target - 1.5 * clk_period);
-    cap_valid = 1'b1;
-    cap_data = sample(source, SAMPLES - 1);
-    samples_sent = SAMPLES;
-    west_cycle();
-    cap_valid = 1'b0;
-    cap_data = 64'h0;
+    last_sample_at(source, target);
 
     sent = make_frame(1'b0, 4'h0, STATUS, 16'h0000);
     queued = 0;

@@ -826,11 +826,20 @@ seven iterations. The fix stage (repair on extracted parasitics and a
 detailed route of the whole block) started at 06:33. Its extraction of the
 routed database gives -64.1 ps of setup at SS (TNS -501.6 ps) and +3.9 ps
 of hold at FF before repair, against -57.8 and -4.5 ps in X9 (fix_before.txt).
+Its repair resized 90 cells, added 6 slew buffers and 147 hold buffers, and
+reached +15.4 ps of setup and +15.0 ps of hold in its own view (fix.log).
+The detailed route of the whole block that follows started at about 06:42.
+Its markers fell 25,586, 3,017, 1,700, 33, 13 and 9, and then stayed at 9
+through the stubborn-tile iterations up to the 17th iteration at 08:05. All
+nine are Rect Only markers on M4 on the clock trunk, three on clknet_0_clk
+and six on clknet_1_0_0_clk (fix_drc.rpt-15.rpt), where X9's route reached 0
+in ten iterations. Their cause was not read.
 
 The session had to land within six hours of its start (02:24), so W8 did
-not reach the finish stage, the frozen block's sign-off, the late change's
+not finish the fix stage and did not reach the finish stage, the frozen block's sign-off, the late change's
 ECO on its database or that database's sign-off in it. The session's stop
-ends the fix stage. Every stage before it is finished in W8's build, with
+ends the fix stage, so its route is lost. Every stage before it is
+finished in W8's build, with
 its input hashes, so W8 can be resumed there with the same command and no
 stage input changed if the build is kept. If the build is lost, as W6's
 and W7's were, W8 starts again from an empty build/.

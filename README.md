@@ -23,8 +23,10 @@ Release 1.0 below is built from the RTL before the mend, so both of its
 databases have that fault. Run W8 lays the frozen block out again from an
 empty build/ at 5e60656. It finished synthesis, placement, the clock tree
 and global and detailed routing (0 markers, runs P13 to R7), and was
-stopped in the fix stage by the end of the session of 27 December, after
-the stage's extraction had given -64.1 ps of setup at SS before repair.
+stopped in the fix stage by the end of the session of 27 December. That
+stage's repair had reached +15.4 ps in its own view, and its route of the
+whole block stood at nine markers on M4 of the clock trunk, which its
+stubborn-tile iterations had not cleared.
 The frozen block's finish and sign-off, the late change's ECO on W8's
 database and that database's sign-off are still to run (runs/signoff-run.rst,
 section Run W8).
@@ -191,7 +193,9 @@ Closed:
 Open:
 
 - The RTL of 5e60656, with the STATUS phase mend, is not laid out or
-  signed off, and neither is the late change's ECO on it. Run W8
+  signed off, and neither is the late change's ECO on it. Run W8's fix
+  stage route was held at nine Rect Only markers on the clock trunk's M4
+  when the session ended, a cause not yet read. Run W8
   took 4 hours 6 minutes from an empty build/ to the fix stage on this
   machine, and both databases with their sign-off runs take longer than the
   six hours in which a session must land (W7 took about 6 hours 15

@@ -427,18 +427,29 @@ global_route -end_incremental
 # An incremental detailed route of the changed nets among the routed ones stalled at
 # 101 markers and stopped on DRT-1231 (run X6). Every signal net loses its wires and
 # keeps its guides, and the block is routed again whole, as in the route stage.
+# Clock nets keep the wires of the route stage, unless the repair changed their pins:
+# in run W8 the whole-block route fell from 25,586 markers to 9 in six iterations and
+# then held at nine Rect Only markers on M4 of the clock trunk (clknet_0_clk and
+# clknet_1_0_0_clk, wires three times the minimum width) through the 17th iteration,
+# where the route stage had routed the same trunk nets clean.
 set reroute_all 1
+set clock_nets_kept 0
 if {$reroute_all} {
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict set changed_nets [$net getName] $net
+    if {[$net isSpecial]} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+      incr clock_nets_kept
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set changed_nets [$net getName] $net
   }
-  puts "post-route repair: every signal net is routed again ([dict size $changed_nets] nets)"
+  puts "post-route repair: every signal net is routed again ([dict size $changed_nets] nets); $clock_nets_kept clock nets keep their wires"
 }
 # the changed database before its route, for probes of the router
 write_db build/flow/fix_pre_route.odb
@@ -449,35 +460,98 @@ write_db build/flow/fix_pre_route.odb
 # their guides, and the route runs again, at most three times. A router that stops
 # for good leaves the routed database unchanged: the stage passes the route on, with
 # the chains as stitched, and its report says why.
-set route_stopped ""
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc build/flow/reports/fix_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
-  if {![llength $pins] || $attempt == 3} {
-    set route_stopped "attempt $attempt: $message"
-    break
-  }
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 84 "DRT-1231 names $pin, whose instance is not in the block"
+# Each route ends at its 14th iteration: the routes of this block that came clean
+# did so within ten (R4 to R7, X8, X9), and W8's fix stage spent its 6th to 17th
+# iterations on the same nine markers.
+set fix_route_end_iter 14
+set fix_drc build/flow/reports/fix_drc.rpt
+proc route_with_retries {drc_file} {
+  set stopped ""
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 \
+      -droute_end_iter $::fix_route_end_iter -save_guide_updates -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+    if {![llength $pins] || $attempt == 3} {
+      set stopped "attempt $attempt: $message"
+      break
     }
-    dict set changed_nets [$net getName] $net
-    puts "fix: route attempt $attempt stopped on $pin without an access point; [$net getName] loses its wires too"
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 84 "DRT-1231 names $pin, whose instance is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set ::changed_nets [$net getName] $net
+      puts "fix: route attempt $attempt stopped on $pin without an access point; [$net getName] loses its wires too"
+    }
+  }
+  puts "fix: detailed route attempts $attempt"
+  return [list $attempt $stopped]
+}
+# the router's markers, each opened by its violation type, and the nets they name
+proc read_markers {drc_file} {
+  set count 0
+  set nets {}
+  if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    foreach line [split [read $handle] "\n"] {
+      set line [string trim $line]
+      if {[string match "violation type:*" $line]} {
+        incr count
+      } elseif {[string match "srcs:*" $line]} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+          if {$name ni $nets} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+    close $handle
+  }
+  return [list $count $nets]
+}
+
+lassign [route_with_retries $fix_drc] attempt route_stopped
+# A route that ends with a few markers gets one more round: the nets that its markers
+# name lose their wires, keeping their guides, and are routed again among the others.
+set marker_rounds {}
+if {$route_stopped eq ""} {
+  lassign [read_markers $fix_drc] first_markers first_nets
+  lappend marker_rounds "route_markers $first_markers"
+  if {$first_markers > 0 && $first_markers <= 100 && [llength $first_nets]} {
+    file copy -force $fix_drc build/flow/reports/fix_drc_first.rpt
+    set ripped {}
+    foreach name $first_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set changed_nets $name $net
+      lappend ripped $name
+    }
+    puts "fix: $first_markers markers after the route; routed again: $ripped"
+    lappend marker_rounds "marker_nets_routed_again [llength $ripped]: $ripped"
+    lassign [route_with_retries $fix_drc] second_attempt route_stopped
+    incr attempt $second_attempt
+    if {$route_stopped eq ""} {
+      lappend marker_rounds "second_route_markers [lindex [read_markers $fix_drc] 0]"
+    }
   }
 }
-puts "fix: detailed route attempts $attempt"
 # The routed database goes on unchanged, with the chains as stitched, and the report
 # says why and gives the figures of the rejected repair where it has them.
 proc pass_route_on {reason lines} {
@@ -498,16 +572,7 @@ if {$route_stopped ne ""} {
   pass_route_on "route stopped: $route_stopped" {}
 }
 
-set violations 0
-if {[file exists build/flow/reports/fix_drc.rpt]} {
-  set handle [open build/flow/reports/fix_drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+set violations [lindex [read_markers $fix_drc] 0]
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
@@ -520,8 +585,8 @@ set cells [llength [$block getInsts]]
 # violations, unrouted nets, and (below) the worst of setup at SS and hold at FF on
 # extracted parasitics. Otherwise it is kept aside as fix_rejected.odb and the route
 # goes on, so that a whole run still reaches sign-off.
-set route_lines [list "drc_violations $violations" "unrouted_nets $unrouted" "route_attempts $attempt" \
-  "changed_cells $changed_cells" "rerouted_nets [dict size $changed_nets]"]
+set route_lines [concat [list "drc_violations $violations" "unrouted_nets $unrouted" "route_attempts $attempt" \
+  "changed_cells $changed_cells" "rerouted_nets [dict size $changed_nets]" "clock_nets_kept $clock_nets_kept"] $marker_rounds]
 if {$violations > $route_violations || $unrouted > 0} {
   write_db build/flow/fix_rejected.odb
   pass_route_on "the route after repair has $violations DRC violations (the route had $route_violations) and $unrouted unrouted nets" $route_lines
@@ -566,6 +631,10 @@ puts $report "changed_cells $changed_cells"
 puts $report "flavor_swaps $flavor_swaps"
 puts $report "rerouted_nets [dict size $changed_nets]"
 puts $report "route_attempts $attempt"
+puts $report "clock_nets_kept $clock_nets_kept"
+foreach line $marker_rounds {
+  puts $report $line
+}
 puts $report "drc_violations $violations"
 puts $report "unrouted_nets $unrouted"
 puts $report "cells $cells"

@@ -432,6 +432,12 @@ global_route -end_incremental
 # then held at nine Rect Only markers on M4 of the clock trunk (clknet_0_clk and
 # clknet_1_0_0_clk, wires three times the minimum width) through the 17th iteration,
 # where the route stage had routed the same trunk nets clean.
+# The trunk nets, those with a non-default rule, are also held through the route as
+# special wires (hold_nets, as in the late change's ECO): in run W9, with every clock
+# net's wires kept but not held, the route ended with 12 markers, all Metal Spacing to
+# the rails at M1 and M2 on five of the six trunk nets, wires that the route stage had
+# left clean; with those five routed again among the others it stood at 29 markers
+# (Rect Only on M4 among them) in its 8th iteration.
 set reroute_all 1
 set clock_nets_kept 0
 if {$reroute_all} {
@@ -453,6 +459,14 @@ if {$reroute_all} {
 }
 # the changed database before its route, for probes of the router
 write_db build/flow/fix_pre_route.odb
+source flow/eco_common.tcl
+set trunk_rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+    lappend trunk_rule_nets [$net getName]
+  }
+}
+set held [hold_nets $trunk_rule_nets $as_routed $changed_nets]
 
 # A detailed route on a routed block can stop with DRT-1231 on a pin of a net that
 # was not touched: runs X2 to X4 stopped so in the router's 2nd iteration, on pins
@@ -571,6 +585,8 @@ proc pass_route_on {reason lines} {
 if {$route_stopped ne ""} {
   pass_route_on "route stopped: $route_stopped" {}
 }
+release_nets $held
+lappend marker_rounds "trunk_nets_held [dict size $held]"
 
 set violations [lindex [read_markers $fix_drc] 0]
 set unrouted 0

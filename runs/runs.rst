@@ -152,6 +152,15 @@ P13   W8's placement, RTL of        place    +0.3    0        .      .         .
 C10   W8's tree                     cts      -28.4   -76.1    +9.4   .         .       119,690  .
 G11   W8's global route             groute   -7.7    -18.2    +12.7  0         .       126,791  .
 R7    W8's detailed route of G11    route    .       .        .      .         0       .        .
+P14   W9's placement, as P13        place    +0.3    0        .      .         .       112,197  14,828 um2
+C11   W9's tree, as C10             cts      -28.4   -76.1    +9.4   .         .       119,690  .
+G12   W9's global route, as G11     groute   -7.7    -18.2    +12.7  0         .       126,791  .
+R8    W9's detailed route of G12    route    .       .        .      .         0       .        .
+X10   W9's fix stage, clock nets    fix      -64.1   .        +3.9   .         15      .        .
+      kept; 12 markers, their
+      nets again: 15, rejected
+F6    W9's finish of R8 as          finish   -64.1   -499.6   +3.9   .         0       119,421  16,271 um2
+      routed (X10 rejected)
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -263,3 +272,9 @@ same record, its last paragraph). P13, C10, G11 and R7 are the stages of run W8,
 block laid out again from an empty build/ at commit 5e60656 with the
 STATUS phase mend, stopped in its fix stage by the session's end (Whole
 sign-off run, section Run W8).
+P14, C11, G12 and R8 are run W9, the frozen block's stages from an empty
+build/ at 8c25607 (RTL of 5e60656), whose stage figures are W8's; X10 is its fix
+stage with the clock nets' wires kept, which the stage rejected on its 15
+markers, and F6 the finish of R8's unrepaired route that followed (Whole
+sign-off run, section Run W9). X10's slack and hold are its extraction
+before repair.

@@ -14,22 +14,26 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 The picture is the routed and filled frozen database, first drawn by run
 F4; release run W7 drew it again byte for byte (see runs/).
 
-**The current RTL is not yet laid out or signed off.** Commit 5e60656
+**The current RTL is not yet signed off.** Commit 5e60656
 mends STATUS, which showed SEED in the one cycle in which a solve ends,
 after a write-out's back-substitution and after a diagonal error alike.
 Bench run status_window fails on the RTL before the mend and passes after
 it, in the frozen bench and in the patched copy's (runs/status-window.rst).
 Release 1.0 below is built from the RTL before the mend, so both of its
-databases have that fault. Run W8 lays the frozen block out again from an
-empty build/ at 5e60656. It finished synthesis, placement, the clock tree
-and global and detailed routing (0 markers, runs P13 to R7), and was
-stopped in the fix stage by the end of the session of 27 December. That
-stage's repair had reached +15.4 ps in its own view, and its route of the
-whole block stood at nine markers on M4 of the clock trunk, which its
-stubborn-tile iterations had not cleared.
-The frozen block's finish and sign-off, the late change's ECO on W8's
-database and that database's sign-off are still to run (runs/signoff-run.rst,
-section Run W8).
+databases have that fault. Runs W8 and W9 laid the frozen block out again
+from an empty build/ at 5e60656 (runs P13 to R8: detailed route with 0
+markers). Neither got a clean route out of the fix stage, whose repair on
+extracted parasitics takes setup at SS from -64.1 ps to +15.4 ps in its
+own view (90 cells resized, 6 slew and 147 hold buffers): W8 stopped
+at the session's end with nine markers on the clock trunk, and W9's fix
+stage ended with 15 markers, all on the trunk's nets, and passed the
+unrepaired route on (run X10). W9's finished database therefore fails
+setup at SS by 64.1 ps (run F6) and was not signed off. From commit
+a3175f4 the fix stage holds the trunk's nets through its routes, as the
+late change's ECO does; that stage has not run. The frozen block's
+sign-off, the late change's ECO on its database and that database's
+sign-off are still to run (runs/signoff-run.rst, sections Run W8 and Run
+W9).
 
 **Release 1.0 is commit 6ff67e8**, built from an empty build/ and signed
 off by release run W7, `make -j2 signoff RECORD=1`, started at 20:30 on 25
@@ -192,17 +196,24 @@ Closed:
 
 Open:
 
-- The RTL of 5e60656, with the STATUS phase mend, is not laid out or
-  signed off, and neither is the late change's ECO on it. Run W8's fix
-  stage route was held at nine Rect Only markers on the clock trunk's M4
-  when the session ended, a cause not yet read. Run W8
-  took 4 hours 6 minutes from an empty build/ to the fix stage on this
-  machine, and both databases with their sign-off runs take longer than the
-  six hours in which a session must land (W7 took about 6 hours 15
-  minutes on a faster host). W8 can finish only in a resume
-  of its build, which stays outside the repository; the cache that held
-  W6's and W7's builds was found empty at the start of the session of 27
-  December.
+- The RTL of 5e60656, with the STATUS phase mend, is not signed off,
+  and neither is the late change's ECO on it. Runs W8 and W9 laid it out
+  to a clean detailed route, but the fix stage's routes after repair left
+  markers on the clock trunk's nets: in W8 nine Rect Only on M4 when the
+  session ended, in W9 (run X10), with the clock nets' wires kept, 12
+  Metal Spacing markers between the rails and the trunk nets' M1 and M2
+  shapes at their buffers' pins, and 15 after those nets were routed
+  again. W9's stage passed the unrepaired route on, which fails setup by
+  64.1 ps at SS (F6). Commit a3175f4 holds the six trunk nets through the
+  fix stage's routes as special wires (not yet run). From an empty build/
+  the frozen block takes about 2 hours 50 minutes to the fix stage on
+  this machine (W9), the fix stage 67 minutes (W6) to 2 hours 19 minutes
+  (W9, with its second route) and the sign-off
+  about 41 minutes, so the frozen database's sign-off fits a session only
+  when its run starts at the session's start, and the late change's ECO
+  and its sign-off need a further session or a kept build. The cache
+  that held each session's build was found empty at the start of the
+  sessions of 27 December.
 - Sign-off's hold figure is +1.5 ps, thin against the closing notes' 4 to
   6 ps difference between a block and the flat top. Its path (coefficient
   write register to the data pin of coefficient bank 0 at FF) and its cause

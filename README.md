@@ -28,7 +28,8 @@ own view (90 cells resized, 6 slew and 147 hold buffers): W8 stopped
 at the session's end with nine markers on the clock trunk, and W9's fix
 stage ended with 15 markers, all on the trunk's nets, and passed the
 unrepaired route on (run X10). W9's finished database therefore fails
-setup at SS by 64.1 ps (run F6) and was not signed off. From commit
+setup at SS by 64.1 ps (run F6) and was not signed off; a partial run of
+the sign-off command on it passed equiv, lvs, routing and drc. From commit
 a3175f4 the fix stage holds the trunk's nets through its routes, as the
 late change's ECO does; that stage has not run. The frozen block's
 sign-off, the late change's ECO on its database and that database's

@@ -9,7 +9,7 @@ finish: $(FLOW)/final.gds
 hash_inputs_cts = $(FLOW)/place.hash flow/cts.tcl scripts/clock_report.tcl $(STAGE_COMMON)
 hash_inputs_groute = $(FLOW)/cts.hash flow/groute.tcl $(STAGE_COMMON)
 hash_inputs_route = $(FLOW)/groute.hash flow/route.tcl $(STAGE_COMMON)
-hash_inputs_fix = $(FLOW)/route.hash flow/fix.tcl flow/fix_extract.tcl flow/eco_common.tcl $(STAGE_COMMON)
+hash_inputs_fix = $(FLOW)/route.hash flow/fix.tcl flow/fix_extract.tcl flow/eco_common.tcl flow/rail_taps.tcl $(STAGE_COMMON)
 hash_inputs_finish = $(FLOW)/fix.hash flow/finish.tcl scripts/cell_report.tcl scripts/clock_report.tcl $(STAGE_COMMON)
 previous_cts := place
 previous_groute := cts

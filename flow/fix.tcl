@@ -396,7 +396,8 @@ foreach inst [$block getInsts] {
     mark_net [$iterm getNet]
   }
 }
-# Nothing to route: the routed database goes on as it is, since a detailed route of
+# Nothing to route: the routed database goes on as it is, without rail end taps
+# (below), since a detailed route of
 # an unchanged block still sweeps it whole (28.5 minutes for its 0th iteration in
 # probe A, the detailed routing record).
 if {$changed_cells == 0 && $flavor_swaps == 0 && [dict size $changed_nets] == 0} {
@@ -457,8 +458,6 @@ if {$reroute_all} {
   }
   puts "post-route repair: every signal net is routed again ([dict size $changed_nets] nets); $clock_nets_kept clock nets keep their wires"
 }
-# the changed database before its route, for probes of the router
-write_db build/flow/fix_pre_route.odb
 source flow/eco_common.tcl
 set trunk_rule_nets {}
 foreach net [$block getNets] {
@@ -466,6 +465,29 @@ foreach net [$block getNets] {
     lappend trunk_rule_nets [$net getName]
   }
 }
+
+# ---------------------------------------------------------------------------------
+# rail end taps (flow/rail_taps.tcl)
+# Ends of the rails far from a tap get a stack of their own, before the route, so that
+# the route takes them as fixed shapes. The kept clock nets that a stack needed the
+# room of, none of them the trunk, are routed again with the signal nets.
+source flow/rail_taps.tcl
+set rail_taps [rail_end_taps $trunk_rule_nets]
+foreach name [dict get $rail_taps ripped] {
+  dict set changed_nets $name [$block findNet $name]
+  incr clock_nets_kept -1
+}
+set rail_tap_lines [list \
+  "rail_ends_far [dict get $rail_taps ends]" \
+  "rail_end_taps VDD [dict get $rail_taps VDD] VSS [dict get $rail_taps VSS]" \
+  "rail_ends_without_tap [dict get $rail_taps without]" \
+  "clock_nets_routed_for_taps [llength [dict get $rail_taps ripped]]"]
+foreach name {VDD VSS} {
+  check_power_grid -net $name
+}
+
+# the changed database before its route, for probes of the router
+write_db build/flow/fix_pre_route.odb
 set held [hold_nets $trunk_rule_nets $as_routed $changed_nets]
 
 # A detailed route on a routed block can stop with DRT-1231 on a pin of a net that
@@ -602,7 +624,8 @@ set cells [llength [$block getInsts]]
 # extracted parasitics. Otherwise it is kept aside as fix_rejected.odb and the route
 # goes on, so that a whole run still reaches sign-off.
 set route_lines [concat [list "drc_violations $violations" "unrouted_nets $unrouted" "route_attempts $attempt" \
-  "changed_cells $changed_cells" "rerouted_nets [dict size $changed_nets]" "clock_nets_kept $clock_nets_kept"] $marker_rounds]
+  "changed_cells $changed_cells" "rerouted_nets [dict size $changed_nets]" "clock_nets_kept $clock_nets_kept"] \
+  $rail_tap_lines $marker_rounds]
 if {$violations > $route_violations || $unrouted > 0} {
   write_db build/flow/fix_rejected.odb
   pass_route_on "the route after repair has $violations DRC violations (the route had $route_violations) and $unrouted unrouted nets" $route_lines
@@ -648,7 +671,7 @@ puts $report "flavor_swaps $flavor_swaps"
 puts $report "rerouted_nets [dict size $changed_nets]"
 puts $report "route_attempts $attempt"
 puts $report "clock_nets_kept $clock_nets_kept"
-foreach line $marker_rounds {
+foreach line [concat $rail_tap_lines $marker_rounds] {
   puts $report $line
 }
 puts $report "drc_violations $violations"

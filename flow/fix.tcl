@@ -485,6 +485,8 @@ set rail_tap_lines [list \
 foreach name {VDD VSS} {
   check_power_grid -net $name
 }
+# no cell may stand on a layer that a new stack blocks (DPL-0010)
+check_placement -verbose
 
 # the changed database before its route, for probes of the router
 write_db build/flow/fix_pre_route.odb

@@ -12,7 +12,11 @@
 # kind, on the M3 track nearest the end under a strap of its net, within half the tap
 # pitch (8.1 um) of the end and at least half a strap pitch nearer to it than the old
 # tap. A track whose stack comes within twice a layer's spacing of a wire that the
-# route keeps, or of another stack's pads, is passed over for the next.
+# route keeps, or of another stack's pads, is passed over for the next, and so is a
+# track whose M2 via lies within a site of a cell with M2 or M3 shapes of its own (the
+# flops): the placement check takes such a cell under a supply via as placed on a
+# blocked layer (DPL-0010, 522 cells in the finish stage of W10's first run with
+# these taps), and the placer had kept those cells clear of the grid's stacks.
 #
 # rail_end_taps runs on a database whose signal nets have lost their wires: only the
 # clock nets' kept wires and the supply nets are looked at. It returns the counts.
@@ -252,6 +256,43 @@ proc rail_end_taps {held_names} {
       dict set needed [expr {$track / $::rail_bin}],[expr {[lindex $end 1] / $::rail_bin}] 1
     }
   }
+  # cells whose masters have M2 or M3 shapes, a site wider on each side
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set blocked_masters [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set master_name [$master getName]
+    if {![dict exists $blocked_masters $master_name]} {
+      set uses 0
+      set shapes [$master getObstructions]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          lappend shapes {*}[$mpin getGeometry]
+        }
+      }
+      foreach shape $shapes {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in {M2 M3}} {
+          set uses 1
+          break
+        }
+      }
+      dict set blocked_masters $master_name $uses
+    }
+    if {[dict get $blocked_masters $master_name]} {
+      set box [$inst getBBox]
+      set x1 [expr {[$box xMin] - $site_width}]
+      set x2 [expr {[$box xMax] + $site_width}]
+      if {[rail_near $needed $x1 [$box yMin] $x2 [$box yMax]]} {
+        rail_add_obstacle [$inst getName] cell $x1 [$box yMin] $x2 [$box yMax]
+      }
+    }
+  }
+  dict set ::rail_bloat cell 0
+
   set kept_nets 0
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -317,6 +358,17 @@ proc rail_end_taps {held_names} {
         if {[lindex $box 0] in {M3 M4 M5 M6 M7 M8}} {
           lappend pads [list supply:[lindex $box 0] {*}[lrange $box 1 end]]
         }
+      }
+      # the M2 via's box against the cells that may not lie under it
+      lassign [lindex $shapes 0] - - via_x via_y
+      set via_boxes [rail_via_boxes [$tech findVia VIA23] $via_x $via_y]
+      set cell_box [list cell \
+        [tcl::mathfunc::min {*}[lmap box $via_boxes {lindex $box 1}]] \
+        [tcl::mathfunc::min {*}[lmap box $via_boxes {lindex $box 2}]] \
+        [tcl::mathfunc::max {*}[lmap box $via_boxes {lindex $box 3}]] \
+        [tcl::mathfunc::max {*}[lmap box $via_boxes {lindex $box 4}]]]
+      if {[llength [rail_conflicts [list $cell_box]]]} {
+        continue
       }
       set owners {}
       foreach owner [concat [rail_conflicts $boxes] [rail_conflicts $pads]] {

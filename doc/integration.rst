@@ -43,6 +43,18 @@ without derates (run F4, the finish stage's clock report)::
     ring_clk  TT        114     107.1     119.1     12.0
     ring_clk  FF        114      89.2      99.3     10.0
 
+These are release 1.0's frozen database. The frozen database at the
+current RTL (run F8, signed off by run W10, its views not yet built) has,
+from the same report::
+
+    clock     corner  sinks    min_ps    max_ps  skew_ps
+    clk       SS      13586     266.0     342.3     76.3
+    clk       TT      13586     210.5     274.8     64.4
+    clk       FF      13586     180.8     239.9     59.1
+    ring_clk  SS        114     143.7     157.6     13.9
+    ring_clk  TT        114     108.6     122.3     13.7
+    ring_clk  FF        114      90.7     104.8     14.1
+
 The timing models carry the same insertion as min_clock_tree_path and
 max_clock_tree_path arcs of each clock port. The chip top's own tree should
 balance the capture tap's and the actuator's registers against the block's

@@ -532,6 +532,22 @@ The logic draws about 0.85 uA/um2 at the workload (21.3 mW of run W1 over
 36,000 um2), so a tap serves about 7 uA and the rail drop between taps
 (28 ohm/um for M1 and M2 together) and in the stack is under 1 mV.
 
+A rail that ends at a macro, a pin channel or the core's edge is fed from
+one side only, and its end can lie up to 16.2 um from the tap of its turn.
+A clock leaf driver draws far more than the mean: in sign-off's analysis of
+run W10's first finished database, a BUFx24 and its load inverter at such
+an end, 16.3 um from the rail's one tap, dropped 25.6 mV on VSS (3.65%).
+The fix stage therefore gives every rail end farther than one strap pitch
+(5.4 um) from its nearest tap a stack of its own before its route
+(``flow/rail_taps.tcl``): on the M3 track nearest the end under a strap of
+its net, within 8.1 um of the end. A track is taken only where its stack
+keeps twice each layer's spacing from the clock wires that the route keeps
+and from other stacks, and its M2 via keeps a site from every cell with M2
+or M3 shapes (the flops), which the placer kept clear of the grid's own
+stacks; where only leaf clock wires are in the way, those nets are routed
+again. An end with no such track keeps its one-sided feed, and the fix
+stage's report counts those ends.
+
 The banks draw the most, up to 16 mA for a factor bank (the workload's
 power plus the specification's estimate), through a single strap of each
 net over the narrow banks. Every M4 stripe of a bank is therefore tapped at

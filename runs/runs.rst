@@ -161,6 +161,19 @@ X10   W9's fix stage, clock nets    fix      -64.1   .        +3.9   .         1
       nets again: 15, rejected
 F6    W9's finish of R8 as          finish   -64.1   -499.6   +3.9   .         0       119,421  16,271 um2
       routed (X10 rejected)
+X11   W10's fix stage, trunk held   fix      +9.5    0        +12.1  .         0       126,944  .
+      through the route (a3175f4)
+F7    W10's finish of X11           finish   +10.4   0        +12.1  .         0       119,574  16,283 um2
+S14   sign-off of F7: ir fails,     signoff  +10.4   0        +3.3   .         0       .        16,283 um2
+      VSS 3.65% at a rail end
+X12   X11 with rail end taps        fix      +9.3    0        +12.2  .         0       126,944  .
+      (f193ba1); finish stopped
+      on DPL-0010, 522 flops
+X13   rail end taps clear of the    fix      +8.9    0        +12.1  .         0       126,944  .
+      flops' M2 (1ca95b0)
+F8    W10's finish of X13           finish   +11.5   0        +12.1  .         0       119,574  16,283 um2
+W10   sign-off of F8: SIGNOFF       signoff  +11.5   0        +3.5   .         0       .        16,283 um2
+      PASS, 28 passed
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -277,4 +290,10 @@ build/ at 8c25607 (RTL of 5e60656), whose stage figures are W8's; X10 is its fix
 stage with the clock nets' wires kept, which the stage rejected on its 15
 markers, and F6 the finish of R8's unrepaired route that followed (Whole
 sign-off run, section Run W9). X10's slack and hold are its extraction
-before repair.
+before repair. X11 to F8 are run W10, W9's build copied and resumed at the
+fix stage, whose stages before it are W9's; X11 holds the clock trunk
+through the fix stage's route, S14 is the sign-off of its finish F7, which
+failed on the static drop at one rail end, X12 and X13 add stacks at the
+rail ends far from a tap, F8 is the finish of X13, and the row W10 gives
+the sign-off of F8 (Whole sign-off run, section Run W10). The slack and hold of X11 to X13 are their extraction
+after repair.

@@ -11,30 +11,25 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed and filled frozen database, first drawn by run
-F4; release run W7 drew it again byte for byte (see runs/).
+The picture is the routed and filled frozen database of run F8 at the
+current RTL (see runs/).
 
-**The current RTL is not yet signed off.** Commit 5e60656
-mends STATUS, which showed SEED in the one cycle in which a solve ends,
-after a write-out's back-substitution and after a diagonal error alike.
-Bench run status_window fails on the RTL before the mend and passes after
-it, in the frozen bench and in the patched copy's (runs/status-window.rst).
-Release 1.0 below is built from the RTL before the mend, so both of its
-databases have that fault. Runs W8 and W9 laid the frozen block out again
-from an empty build/ at 5e60656 (runs P13 to R8: detailed route with 0
-markers). Neither got a clean route out of the fix stage, whose repair on
-extracted parasitics takes setup at SS from -64.1 ps to +15.4 ps in its
-own view (90 cells resized, 6 slew and 147 hold buffers): W8 stopped
-at the session's end with nine markers on the clock trunk, and W9's fix
-stage ended with 15 markers, all on the trunk's nets, and passed the
-unrepaired route on (run X10). W9's finished database therefore fails
-setup at SS by 64.1 ps (run F6) and was not signed off; a partial run of
-the sign-off command on it passed equiv, lvs, routing and drc. From commit
-a3175f4 the fix stage holds the trunk's nets through its routes, as the
-late change's ECO does; that stage has not run. The frozen block's
-sign-off, the late change's ECO on its database and that database's
-sign-off are still to run (runs/signoff-run.rst, sections Run W8 and Run
-W9).
+**The frozen block at the current RTL is signed off; the late change's ECO
+on it is not yet run.** Commit 5e60656 mends STATUS, which showed SEED in
+the one cycle in which a solve ends, after a write-out's back-substitution
+and after a diagonal error alike. Bench run status_window fails on the RTL
+before the mend and passes after it, in the frozen bench and in the
+patched copy's (runs/status-window.rst). Run W10 laid the block out at
+that RTL (W9's stages P14 to R8, then the fix stage of commit 1ca95b0, run
+X13, and finish F8) and signed it off: **SIGNOFF PASS dpd_reconf: 28
+passed**, setup +11.5 ps at SS, hold +3.5 ps, static drop 2.73% on VDD and
+1.57% on VSS, and its final checks pass (runs/signoff-run.rst, section Run
+W10). Its fix stage holds the clock trunk through its route and gives the
+rail ends far from a tap a stack of their own, since W10's first finished
+database failed only the drop check, at 3.65% on VSS at such an end (run
+S14). The late change's ECO on F8's database, its sign-off and the views
+of both databases are still to run; release 1.0 below is built from the
+RTL before the mend, so both of its databases have the STATUS fault.
 
 **Release 1.0 is commit 6ff67e8**, built from an empty build/ and signed
 off by release run W7, `make -j2 signoff RECORD=1`, started at 20:30 on 25
@@ -77,38 +72,36 @@ flow applies to a copy. The die is
 
 ## Targets and results
 
-Every figure of run W5 comes from its own build, `make signoff RECORD=1`
-from an empty build/ at commit f696103 (synthesis, placement P12, clock tree
-C9, global route G10, detailed route R6, post-route repair X9, finish F5,
-sign-off W5). Its stage reports are the same files as those of run W3's
-stages P11 to F4, whose records (runs/) the rows cite where they give more
-detail. The release run W6 built the frozen block again from an empty
-build/ at commit 45e0256 with the narrowed reset exceptions; every stage
-figure and the finish report above came out the same, and its own sign-off
-of the frozen block passed with the same slack, hold, IR drop (2.83% VDD,
-2.44% VSS) and figures but for the exception counts, which it recorded
-(234 endpoints under 12 exceptions; runs/signoff-run.rst).
+The frozen block's figures are run W10's, at the current RTL (5e60656):
+W9's build from an empty build/ at commit c1d7cf8 (synthesis, placement
+P14, clock tree C11, global route G12, detailed route R8), copied and
+resumed with the fix stage of commit 1ca95b0 (run X13), finish F8 and
+sign-off W10 (runs/signoff-run.rst, sections Run W9 and Run W10). Release
+1.0's frozen database, at the RTL before the STATUS mend, was signed off
+by runs W5 to W7 with setup +5.9 ps, hold +1.5 ps and a drop of 2.83% on
+VDD and 2.44% on VSS (same record).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS +5.9 ps (sign-off slack check passes, setup_slack_ns 0.0059; the flow's extraction gives the same) | W5, F5 |
-| hold at FF and SS | slack 0 | sign-off's hold figure +1.5 ps (hold_slack_ns 0.001484, an SRAM data pin at FF), slack check passes; the flow shows +10.4 ps at FF, since its SRAM checks carry an early derate (run H1) | W5, H1 |
-| slew at SS | 0.32 ns | no pin over (electrical check passes) | W5 |
-| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | W5 |
-| cells | about 52,000 (estimate) | 102,397 synthesized, 120,599 routed without taps and fill | W5, F5 |
+| core clock at SS, 0.63 V, 100 C, OCV, extracted | 1.111 ns, slack 0 | WNS +11.5 ps (sign-off slack check passes, setup_slack_ns 0.011486; the flow's extraction gives +11.5 ps) | W10, F8 |
+| hold at FF and SS | slack 0 | sign-off's hold figure +3.5 ps at FF (hold_slack_ns 0.003491; +43.6 ps at SS), slack check passes; the flow's extraction shows +12.1 ps at FF, and its SRAM checks carry an early derate that the constraints do not (run H1, read on release 1.0's database) | W10, F8 |
+| slew at SS | 0.32 ns | no pin over (electrical check passes) | W10 |
+| row rate, one lane, steady state | 465 cycles | 465 cycles (`FIGURE row_cycles`) | W10 |
+| cells | about 52,000 (estimate) | 101,766 synthesized, 119,574 routed without taps and fill | W9, F8 |
 | SRAM macros | 18 | 18 | RTL |
 | outline | 2:1, long side east-west | die 319.68 x 159.84 um, core 315.36 x 155.52 um | P10 |
-| starting utilization | 53% | 53.5% at the floorplan, 60.5% routed | P12, F5 |
-| clock insertion delay, every corner | 350 ps | 346.4 ps at SS, 278.9 ps at TT, 243.9 ps at FF | F5 |
-| clock skew, every corner | 80 ps | 72.1 ps at SS, 59.9 ps at TT, 55.0 ps at FF | F5 |
-| SLVT share | at most 32% | 3.6% of cells | F5 |
-| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.83% VDD, 2.44% VSS (sign-off ir) | P9, W5 |
-| supply stacks' share of any routing layer, M2 to M7 | about 10% | 9.5% of M6 in the worst column; 12.4% in the worst 10.8 um window | P9 |
-| detailed route | 0 markers | 0 router markers after the repair's route of the whole block; sign-off routing and drc pass | X9, W5 |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W5 |
-| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W5 |
+| starting utilization | 53% | 53.4% at the floorplan, 60.4% routed | W9, F8 |
+| clock insertion delay, every corner | 350 ps | 342.3 ps at SS, 274.8 ps at TT, 239.9 ps at FF | F8 |
+| clock skew, every corner | 80 ps | 76.3 ps at SS, 64.4 ps at TT, 59.1 ps at FF | F8 |
+| SLVT share | at most 32% | 4.7% of cells | F8 |
+| static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.73% VDD, 1.57% VSS (sign-off ir, with the fix stage's rail end stacks) | P9, W10 |
+| supply stacks' share of any routing layer, M2 to M7 | about 10% | 9.5% of M6 in the worst column; 12.4% in the worst 10.8 um window (the grid stage's stacks; the fix stage's 1,790 rail end stacks not counted) | P9 |
+| detailed route | 0 markers | 0 router markers after the fix stage's route of the whole block; sign-off routing and drc pass | X13, W10 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W10 |
+| line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W10 |
 
-The ECO databases against the same targets: run E13, the ECO stages of
+The ECO databases against the same targets, both on frozen databases of
+release 1.0's RTL (the late change has not run on F8): run E13, the ECO stages of
 release run W6 (commit 45e0256, on W6's frozen database, judged by W6's
 sign-off run), and run E14, the best ECO database (commit 1432e8f, merged
 as c2debdc, E13's first round with E14's repair rounds, in a copy of W6's
@@ -148,7 +141,13 @@ Closed:
 - The power grid of one-cut stacks on track with staggered rail taps
   (runs/power-grid.rst): the flow's drop with the chip top's feed points is
   1.60% and every layer's loss per column is within 10%.
-- The block signs off from an empty build/: SIGNOFF PASS for dpd_reconf in
+- The frozen block at the current RTL (5e60656) signs off: SIGNOFF PASS
+  for dpd_reconf in run W10 (28 checks passed) on finish F8, whose fix
+  stage (1ca95b0) holds the clock trunk through its route and taps the
+  rail ends far from a tap, and its final checks pass (runs/signoff-run.rst,
+  section Run W10). W10 resumed W9's build, laid out from an empty build/;
+  the fix stage of 1ca95b0 has not run from an empty build/.
+- Release 1.0's frozen block signed off from an empty build/: SIGNOFF PASS for dpd_reconf in
   run W5, one `make signoff RECORD=1` without a stop (28 checks
   passed, among them slack, electrical, routing, drc, lvs, rtl, equiv,
   gatesim, clocks, ir, power and goals), and the project's final checks on
@@ -197,35 +196,38 @@ Closed:
 
 Open:
 
-- The RTL of 5e60656, with the STATUS phase mend, is not signed off,
-  and neither is the late change's ECO on it. Runs W8 and W9 laid it out
-  to a clean detailed route, but the fix stage's routes after repair left
-  markers on the clock trunk's nets: in W8 nine Rect Only on M4 when the
-  session ended, in W9 (run X10), with the clock nets' wires kept, 12
-  Metal Spacing markers between the rails and the trunk nets' M1 and M2
-  shapes at their buffers' pins, and 15 after those nets were routed
-  again. W9's stage passed the unrepaired route on, which fails setup by
-  64.1 ps at SS (F6). Commit a3175f4 holds the six trunk nets through the
-  fix stage's routes as special wires (not yet run). From an empty build/
-  the frozen block takes about 2 hours 50 minutes to the fix stage on
-  this machine (W9), the fix stage 67 minutes (W6) to 2 hours 19 minutes
-  (W9, with its second route) and the sign-off
-  about 41 minutes, so the frozen database's sign-off fits a session only
-  when its run starts at the session's start, and the late change's ECO
-  and its sign-off need a further session or a kept build. The cache
-  that held each session's build was found empty at the start of the
-  sessions of 27 December.
-- Sign-off's hold figure is +1.5 ps, thin against the closing notes' 4 to
-  6 ps difference between a block and the flat top. Its path (coefficient
-  write register to the data pin of coefficient bank 0 at FF) and its cause
-  were read (runs/final-paths.rst, run H1): the flow's stage scripts from
+- The late change's ECO on the current frozen database (F8), its sign-off
+  and the views of both databases have not run. W10's ECO started beside
+  the frozen sign-off and was stopped by its memory guard in its first
+  detailed route. From a kept build it takes about two hours (W7: 117
+  minutes) and its sign-off about an hour; from an empty build/ the frozen
+  block takes about 2 hours 50 minutes to the fix stage on this machine
+  (W9), the fix stage 50 to 57 minutes (W10) and its sign-off 21 minutes
+  at 12 jobs, so both databases and their sign-off need more than one
+  session unless the build is kept. The cache that held W9's build was
+  found whole at the start of the second session of 27 December.
+- The static drop on VDD is 2.73% of the 3% (W10), at a rail end of the
+  top row, 14.7 um from its tap, that the fix stage's rail taps left
+  without a stack: 309 of the 2,099 rail ends farther than 5.4 um from a
+  tap found no free track (X13), most of them beside kept clock wires or
+  flops. The track loss of the fix stage's 1,790 extra stacks was not
+  measured, and flow/rail_taps.tcl repeats the stack geometry of
+  flow/grid.tcl, which the grid stage keeps as its own copy since a change
+  there redoes every stage from the grid on.
+- The clock skew at SS is 76.3 ps of the 80 ps (F8; release 1.0's was
+  72.1 ps).
+- Sign-off's hold figure is +3.5 ps at FF (W10; release 1.0's was +1.5
+  ps), thin against the closing notes' 4 to 6 ps difference between a
+  block and the flat top. W10's hold path was not read. Release 1.0's
+  path (coefficient write register to the data pin of coefficient bank 0
+  at FF) and its cause were read (runs/final-paths.rst, run H1): the flow's stage scripts from
   the clock tree on add an early derate of 0.72 to the SRAMs' checks, which
   the constraints do not, so the flow sees the SRAMs' 50 ps hold time as
   36 ps and repaired those pins to +15.5 ps in its own view. Without that
   derate the flow's extraction gives +1.48 ps, sign-off's figure. Removing
   it changes every stage from the clock tree on and has not been run.
-- The fix stage's detailed route of the whole block takes 58 to 72 minutes
-  and 41.7 GB at 8 threads (runs X8 and X9), and the whole run W5 took 286
+- The fix stage's detailed route of the whole block takes 38 to 72 minutes
+  and up to 41.7 GB at 8 threads (runs X8, X9 and X13), and the whole run W5 took 286
   minutes on this machine; nothing else that routes can share the machine
   with it.
 - The late change's ECO database is not signed off, on two of the ECO's

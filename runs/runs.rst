@@ -174,6 +174,9 @@ X13   rail end taps clear of the    fix      +8.9    0        +12.1  .         0
 F8    W10's finish of X13           finish   +11.5   0        +12.1  .         0       119,574  16,283 um2
 W10   sign-off of F8: SIGNOFF       signoff  +11.5   0        +3.5   .         0       .        16,283 um2
       PASS, 28 passed
+E15   late change on F8, first      eco      -154.1  -12,542  +3.5   .         0       .        .
+      round and repair round 1,
+      stopped in round 2
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -295,5 +298,8 @@ fix stage, whose stages before it are W9's; X11 holds the clock trunk
 through the fix stage's route, S14 is the sign-off of its finish F7, which
 failed on the static drop at one rail end, X12 and X13 add stacks at the
 rail ends far from a tap, F8 is the finish of X13, and the row W10 gives
-the sign-off of F8 (Whole sign-off run, section Run W10). The slack and hold of X11 to X13 are their extraction
+the sign-off of F8 (Whole sign-off run, section Run W10). E15 is the late
+change's ECO on F8's database, stopped in its second repair round (Late
+change as an ECO, section Run E15); its slack and hold are the extraction
+of its first round's route. The slack and hold of X11 to X13 are their extraction
 after repair.

@@ -27,8 +27,9 @@ passed**, setup +11.5 ps at SS, hold +3.5 ps, static drop 2.73% on VDD and
 W10). Its fix stage holds the clock trunk through its route and gives the
 rail ends far from a tap a stack of their own, since W10's first finished
 database failed only the drop check, at 3.65% on VSS at such an end (run
-S14). The late change's ECO on F8's database, its sign-off and the views
-of both databases are still to run; release 1.0 below is built from the
+S14). The late change's ECO on F8's database (run E15, stopped in its second
+repair round), its sign-off and the views of both databases are still to
+run; release 1.0 below is built from the
 RTL before the mend, so both of its databases have the STATUS fault.
 
 **Release 1.0 is commit 6ff67e8**, built from an empty build/ and signed
@@ -196,11 +197,15 @@ Closed:
 
 Open:
 
-- The late change's ECO on the current frozen database (F8), its sign-off
-  and the views of both databases have not run. W10's ECO started beside
-  the frozen sign-off and was stopped by its memory guard in its first
-  detailed route. From a kept build it takes about two hours (W7: 117
-  minutes) and its sign-off about an hour; from an empty build/ the frozen
+- The late change's ECO on the current frozen database (F8) has no final
+  database, and its sign-off and the views of both databases have not run.
+  Run E15 routed the ECO's first round clean (2,772 nets routed again,
+  -154.1 ps at SS extracted) and finished one repair round (-5.0 ps at SS,
+  +2.7 ps hold at FF), and was stopped in its second round so that the
+  session could land its records (runs/eco.rst, section Run E15); `make
+  eco` in W10's build runs the repair rounds again from its first round.
+  The two repair rounds took 72 minutes in W7 (E15's first took 36) and
+  the ECO's sign-off takes about an hour; from an empty build/ the frozen
   block takes about 2 hours 50 minutes to the fix stage on this machine
   (W9), the fix stage 50 to 57 minutes (W10) and its sign-off 21 minutes
   at 12 jobs, so both databases and their sign-off need more than one

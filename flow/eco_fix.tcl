@@ -60,7 +60,7 @@ if {[info exists ::env(ECO_ROUND)]} {
   set held_net_names [read_lines $eco_out/held_nets.txt]
   global_route -start_incremental
   set before_round [snapshot]
-  repair_setup_round 1 5
+  repair_setup_round $::env(ECO_ROUND_SETUP_MARGIN) 5
   repair_timing -hold -hold_margin 1
   set repaired [timing_summary]
   legalize $before_round
@@ -108,8 +108,14 @@ proc summary_value {lines key} {
 # route. A round is kept when its route is clean and its extraction's slow setup slack
 # is not worse than the database it started from; otherwise, or when its session
 # stops, the rounds end on the database before it, and the record says why.
-# The margins stay under the frozen block's worst setup slack.
-set max_rounds 2
+# Each round repairs setup to a margin in its own view, which estimates the wires of
+# the nets that it changes. In run E15 that view was 6.5 and 5.2 ps better than the
+# extraction of the same round's route (round 1: +1.5 against -5.0 ps, round 2: +1.2
+# against -4.0 ps), so two rounds at 1 ps left the route 4 ps short. A third round,
+# run only when the second's extraction still fails, repairs to 8 ps, which covers
+# that gap. The margins stay under the frozen block's worst setup slack.
+set setup_margins {1 1 8}
+set max_rounds [llength $setup_margins]
 set current_db $eco_out/route.odb
 set current_spef $eco_out/route.spef
 set current_summary $before
@@ -120,7 +126,7 @@ set repaired {}
 set rounds {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set markers [expr {$current_db eq "$eco_out/route.odb" ? $route_violations : 0}]
-  set failed [catch {exec env ECO_ROUND=$round ECO_ROUND_DB=$current_db ECO_ROUND_SPEF=$current_spef ECO_ROUND_MARKERS=$markers \
+  set failed [catch {exec env ECO_ROUND=$round ECO_ROUND_SETUP_MARGIN=[lindex $setup_margins [expr {$round - 1}]] ECO_ROUND_DB=$current_db ECO_ROUND_SPEF=$current_spef ECO_ROUND_MARKERS=$markers \
     openroad -exit -no_init flow/eco_fix.tcl > $eco_out/logs/eco_fix_round_$round.log 2>@1} message]
   if {$failed} {
     set last [lindex [read_lines $eco_out/logs/eco_fix_round_$round.log] end]

@@ -161,3 +161,40 @@ for the check derate. The fix (remove the check's early derate from the
 flow scripts, so that the flow times the SRAM checks as sign-off does) changes
 the inputs of every stage from the clock tree on and has not been run; it is
 listed as open in the README.
+
+Sign-off's worst hold path (run W10)
+------------------------------------
+
+Excerpt of build/signoff/dpd_reconf/timing/func/FF/hold.rpt of sign-off
+run W10 on F8, the frozen database at the current RTL, worst of the
+functional mode at FF::
+
+    Startpoint: coef_wr_data[14]$_SDFF_PP0_
+    Endpoint: u_coefficient.u_bank_0.u_ram
+                        0.0004    0.1863 ^ coef_wr_data[14]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                        0.0435    0.2298 ^ coef_wr_data[14]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+                        0.0171    0.2470 ^ hold10992/Y (BUFx2_ASAP7_75t_R)
+                        0.0142    0.2612 v _101422_/Y (INVx2_ASAP7_75t_R)
+                        0.0058    0.2670 v u_coefficient.u_bank_0.u_ram/wd_in[14] (fakeram7_256x34)
+                                  0.2670   data arrival time
+                        0.0195    0.2177 ^ clkbuf_sram_u_coefficient_u_bank_0_u_ram/Y (BUFx24_ASAP7_75t_SL)
+                        0.0041    0.2218 ^ u_coefficient.u_bank_0.u_ram/clk (fakeram7_256x34)
+                        0.0100    0.2318   clock uncertainty
+                       -0.0183    0.2135   clock reconvergence pessimism
+                        0.0500    0.2635   library hold time
+                                  0.2635   data required time
+                                  0.0035   slack (MET)
+
+Reading of the path: it is the kind of path that release 1.0's sign-off
+gave (run W4 above): a coefficient write register into the data pin of
+coefficient bank 0. The bank's clock pin arrives 35.5 ps after the
+launching register's, the bank's hold time is its Liberty 50 ps, and the
+data leg is 80.7 ps with one hold buffer. The next four paths of the
+report are SRAM data or address pins too, up to +5.0 ps (coefficient bank
+0, factor bank 3, transform bank 2); the first path to a register is
++14.2 ps (ring_in[14] to addr_ring[14]). The flow's worst hold path at
+FF in F8's finish report (build/flow/reports/finish_hold.rpt) is a
+register-to-register path in the boundary cell at +12.1 ps, since the
+flow's SRAM checks carry the early derate of 0.72 that run H1 measured,
+so the flow sees these SRAM pins 14 ps better than sign-off does. The
+cause and its open fix are those of run H1.

@@ -33,19 +33,8 @@ test_mode high together in shift and low in functional operation.
 
 Clock arrivals to allow for, from the clock port to every register and SRAM
 clock pin of the routed block, with propagated clocks and extracted wires and
-without derates (run F4, the finish stage's clock report)::
-
-    clock     corner  sinks    min_ps    max_ps  skew_ps
-    clk       SS      13586     274.3     346.4     72.1
-    clk       TT      13586     219.0     278.9     59.9
-    clk       FF      13586     188.9     243.9     55.0
-    ring_clk  SS        114     142.3     157.7     15.4
-    ring_clk  TT        114     107.1     119.1     12.0
-    ring_clk  FF        114      89.2      99.3     10.0
-
-These are release 1.0's frozen database. The frozen database at the
-current RTL (run F8, signed off by run W10, its views not yet built) has,
-from the same report::
+without derates, for the frozen database at the current RTL (run F8, signed
+off by run W10; the finish stage's clock report)::
 
     clock     corner  sinks    min_ps    max_ps  skew_ps
     clk       SS      13586     266.0     342.3     76.3
@@ -54,6 +43,10 @@ from the same report::
     ring_clk  SS        114     143.7     157.6     13.9
     ring_clk  TT        114     108.6     122.3     13.7
     ring_clk  FF        114      90.7     104.8     14.1
+
+The late change's ECO database (run E17) has its own figures, in section
+Late change. Release 1.0's frozen database, at the RTL before the STATUS
+mend, arrived at 274.3 to 346.4 ps at SS with 72.1 ps of skew (run F4).
 
 The timing models carry the same insertion as min_clock_tree_path and
 max_clock_tree_path arcs of each clock port. The chip top's own tree should
@@ -111,11 +104,12 @@ narrow factor banks hang on one strap of each net, so fewer feeds leave them
 short: with four feeds a strap their drop is about 5%. The points are listed
 in ``signoff/dpd_reconf.sources.toml``.
 
-With those feeds the sign-off drop of the frozen block is 2.83% on VDD and
-2.44% on VSS (run W5), against the 3% per rail that the specification gives
+With those feeds the sign-off drop of the frozen block is 2.73% on VDD and
+1.57% on VSS (run W10), against the 3% per rail that the specification gives
 the block, with the workload's power and the specification's macro
-estimates. The worst pins are the factor banks' SRAM clock buffers at row
-ends fed from one side (the power-grid record). The flow's own analysis at
+estimates. The worst VDD pin is the SRAM clock buffer of factor bank 2 on
+the top row, at a rail end 14.7 um from its tap that the fix stage's rail
+end stacks could not reach (the README's open items). The flow's own analysis at
 placement gives 1.60% and 1.38% (run P9), because it spreads the logic
 current by cell area. The chip top's drop down to the feed points comes on
 top, since the drops add, and must be budgeted by the chip top.
@@ -127,7 +121,7 @@ The ECO database keeps the frozen block's outline, pins, pin order and M8
 and M9 straps, which sign-off's frozen check holds, so the abstract's pins
 and the feed points are unchanged; the ECO database's abstract has the
 frozen die, the same 185 pins and the same 58 M9 straps of each supply
-(views run V5). The register map gains the CTRL gain shift field and the
+(views run V9). The register map gains the CTRL gain shift field and the
 CLIP_COUNT register (interface specification, section Core registers),
 both reserved at RTL freeze. In the frozen database both read zero and
 ignore writes, which return status 0x0001. In the ECO database CTRL bits
@@ -138,39 +132,35 @@ saturated to -23,170 to 23,170 (specification, section Late change), so the
 ECO database's solver input differs from the frozen one's for samples
 beyond that limit even with CTRL left at reset.
 
-The ECO database of run E13 (the release run W6's) is not signed off: it
-misses setup by 29.8 ps at SS and two of the ECO's goals (the README's open
-items). Its figures are given so that the chip top can budget for the late
-change. Clock insertion and skew from its final reports, against the
-frozen block's (F5, rebuilt by W6)::
+The ECO database at the current RTL is run E17, the late change's ECO on
+the frozen database F8, signed off by run S16 (SIGNOFF PASS). Clock
+insertion and skew from its final reports, against F8's::
 
     clock     corner  sinks    min_ps    max_ps  skew_ps   frozen max / skew
-    clk       SS      13614     275.0     347.1     72.1   346.4 / 72.1
-    clk       TT      13614     219.6     279.5     59.9   278.9 / 59.9
-    clk       FF      13614     189.4     244.4     54.9   243.9 / 55.0
-    ring_clk  SS        114     143.9     159.8     16.0   157.7 / 15.4
-    ring_clk  TT        114     108.0     121.0     12.9   119.1 / 12.0
-    ring_clk  FF        114      89.8     100.8     11.1    99.3 / 10.0
+    clk       SS      13614     266.3     343.4     77.1   342.3 / 76.3
+    clk       TT      13614     211.1     275.7     64.5   274.8 / 64.4
+    clk       FF      13614     181.4     240.6     59.3   239.9 / 59.1
+    ring_clk  SS        114     143.8     157.8     14.0   157.6 / 13.9
+    ring_clk  TT        114     108.7     122.5     13.8   122.3 / 13.7
+    ring_clk  FF        114      90.7     104.9     14.2   104.8 / 14.1
 
-The 28 new flops hang on existing leaves and arrive at 306.3 to 328.2 ps at
-SS. Sign-off's clocks check gives a clock latency (its figure
-clock_latency_ns) of 303.3 ps at SS on the ECO database and 302.4 ps on the
-frozen block, and a port skew (port_skew_ns) of 35.2 and 35.0 ps (sign-off
-runs S11 and S9); the clock-to-output of the timing models is 0.3 ps later
-at each corner (views run V5 against V4).
+The 28 new flops hang on existing leaves and arrive at 304.2 to 320.3 ps
+at SS, 241.7 to 253.7 ps at TT and 208.6 to 218.3 ps at FF
+(eco_clock_pins.tsv). Sign-off's clocks check gives a clock latency (its
+figure clock_latency_ns) of 294.3 ps at SS on the ECO database and 293.7
+ps on the frozen block, and a port skew (port_skew_ns) of 34.9 and 34.5 ps
+(runs S16 and W10); the clock-to-output of the timing models is 0.2 ps
+later at each corner (views run V9).
 
-The ECO database of release 1.0 is run E14's, which the release run W7
-rebuilt byte for byte. It meets setup and hold, misses two of the ECO's
-goals and is not signed off (SIGNOFF OPEN on the goals only, run W7). It
-gives 347.0, 279.4 and 244.4 ps of insertion and 72.0, 59.8 and 54.9 ps of
-skew at SS, TT and FF (W7's final checks), sign-off's clock latency 303.3
-ps and port skew 35.1 ps (runs S12 and S13), and timing models with the
-same clock-to-output as E13's (views runs V6 and V7).
+Sign-off's static drop on the ECO database is 2.73% on VDD and 1.58% on
+VSS (run S16), against the frozen block's 2.73% and 1.57% (run W10): 91%
+and 53% of the block's 3% budget, with the same feed points. The ECO adds
+0.08 mW to the workload's 180.83 mW.
 
-Sign-off's static drop on the ECO database is 2.83% on VDD and 2.44% on VSS
-(run S11), the frozen block's figures, at the same clock buffer of factor
-bank 2's SRAM: 94% and 81% of the block's 3% budget, with the same feed
-points. The ECO adds 0.08 mW to the workload's 180.75 mW.
+Release 1.0's databases are at the RTL before the STATUS mend. Its ECO
+database (run E14, rebuilt by release run W7) misses two of the ECO's
+goals and is not signed off; its frozen database is signed off (runs W5 to
+W7). Their figures are in the run records.
 
 Hand-off views
 --------------

@@ -175,3 +175,34 @@ I2, about 2 mW under the power that the script sets, and 1.81e-01 W in I3
 and in sign-off; the cause was not looked for, and the worst pin of I1 does
 not move with it (I2). Every figure rests on the SRAM's Liberty power and
 the specification's macro estimates, so all of them are estimates.
+
+Track loss with the rail end stacks (run K1)
+--------------------------------------------
+
+The fix stage of commit 1ca95b0 adds 1,790 stacks at rail ends far from a
+tap (run X13, flow/rail_taps.tcl). Run K1 measured their share of the
+tracks with the floorplan check's track count on two databases of W10's
+build (``openroad -exit -no_init -python scripts/check_floorplan.py
+--tracks DB``): the grid stage's database (build/flow/grid.odb, the grid
+of P9) and the finished frozen database F8 (build/flow/final.odb), whose
+stacks include the fix stage's::
+
+    figure                                    grid stage    F8
+    M3, vertical, all columns                 1.3%          3.2%
+    M4, horizontal, worst column              6.3%          6.3%
+    M4, worst 10.8 um window                  8.9%          8.9%
+    M5, vertical, all columns                 3.6%          5.9%
+    M6, horizontal, worst column              9.5%          9.6%
+    M6, worst 10.8 um window                  12.4%         12.4%
+    M7, vertical, all columns                 4.8%          7.5%
+    M8, horizontal, worst column              11.8%         12.0%
+    M8, worst 10.8 um window                  15.6%         15.6%
+    pads counted on M5 to M8                  75,798        81,168
+
+The rail end stacks close about 2 to 3 points more of each vertical layer
+and 0.1 to 0.2 points more of the worst column of M6 and M8; the worst
+windows, in the pin channels, do not change. Every layer from M2 to M7
+stays within the 10% budget per column, and the M6 window stays at 12.4%,
+as before. The count reads the stacks' vias and short pads only; it does
+not count the signal wires that the fix stage's route moved to make room
+(52 leaf clock nets in X13).

@@ -177,6 +177,17 @@ W10   sign-off of F8: SIGNOFF       signoff  +11.5   0        +3.5   .         0
 E15   late change on F8, first      eco      -154.1  -12,542  +3.5   .         0       .        .
       round and repair round 1,
       stopped in round 2
+E16   E15's two repair rounds to    eco      -4.0    -7.0     +2.7   .         0       120,093  16,347 um2
+      the end
+S15   E16's goals by sign-off       signoff  .       .        .      .         .       .        .
+      (frozen and goals only)
+E17   third repair round at 8 ps    eco      +7.9    0        +2.8   .         0       120,093  16,347 um2
+      margin (2cf24a1)
+S16   sign-off of E17: SIGNOFF      signoff  +7.9    0        +2.9   .         0       .        16,347 um2
+      PASS, 29 passed
+V9    views of F8 and E17           views    .       .        .      .         .       .        .
+K1    track loss of F8's rail end   grid     .       .        .      .         .       .        .
+      stacks
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -302,4 +313,12 @@ the sign-off of F8 (Whole sign-off run, section Run W10). E15 is the late
 change's ECO on F8's database, stopped in its second repair round (Late
 change as an ECO, section Run E15); its slack and hold are the extraction
 of its first round's route. The slack and hold of X11 to X13 are their extraction
-after repair.
+after repair. E16 runs E15's repair rounds again to the end, in
+the same build, and S15 counts its ECO goals by sign-off's frozen check;
+E17 adds a third repair round at 8 ps of setup margin, and S16 is the
+sign-off of its database (Late change as an ECO, sections Run E16 and Run
+E17; Whole sign-off run, section Run S16). V9 builds the views of F8 and
+E17 (Hand-off views of the frozen database, run V9). K1 counts the tracks
+that F8's supply stacks close, the fix stage's rail end stacks included
+(Power grid of one-cut stacks, section Track loss with the rail end
+stacks).

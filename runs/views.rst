@@ -98,3 +98,29 @@ step ran once, since the stamps were new). Each of the three check
 reports of each database equals V7's byte for byte. With the date of every
 script, constraint file and flow file then touched and their content
 unchanged, a second ``make views`` ran no step (1.4 s).
+
+Run V9 built the views of the databases at the current RTL in W10's
+build: F8, the frozen block that run W10 signed off, and E17, the late
+change's ECO on it (``make views-one VIEWS_DB=build/flow/final.odb
+VIEWS_NAME=frozen VIEWS_JOBS=3``, then the same with
+``VIEWS_DB=build/eco/final.odb VIEWS_NAME=eco``, from 00:02 on 28 December
+beside the ECO database's sign-off run S16; make ran no stage of either
+database). Step times in seconds, frozen then ECO: netlist 24 and 25,
+ss 92 and 91, tt 94 and 96, ff 97 and 94, func 49 and 48, shift 47 and 45,
+checks 18 and 17. Both views checks passed. The frozen report::
+
+    abstract 319.68 x 159.84 um, die 319.68 x 159.84 um
+    abstract pins 185, design ports 185
+    VDD pin POWER, 58 M9 shapes, 58 straps in the database
+    VSS pin GROUND, 58 M9 shapes, 58 straps in the database
+    ss: 185 ports, 285 arc sets, 179 ports with arcs checked
+    ss: clock to cw_data[0] rising 498.8 ps at 4.0 fF
+    tt: clock to cw_data[0] rising 369.9 ps at 4.0 fF
+    ff: clock to cw_data[0] rising 300.1 ps at 4.0 fF
+
+(the tt and ff lines of ports and arcs are the ss line's). The ECO
+database's report is the same but for the clock-to-output, 0.2 ps later at
+each corner (499.0, 370.1 and 300.3 ps), and both databases' check_func.rpt
+and check_shift.rpt are the same, line for line, with the periods of V1.
+The clock-to-output is 4.4, 5.1 and 5.2 ps shorter than release 1.0's
+frozen views (V7) at SS, TT and FF.

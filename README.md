@@ -14,23 +14,35 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 The picture is the routed and filled frozen database of run F8 at the
 current RTL (see runs/).
 
-**The frozen block at the current RTL is signed off; the late change's ECO
-on it is not yet run.** Commit 5e60656 mends STATUS, which showed SEED in
-the one cycle in which a solve ends, after a write-out's back-substitution
-and after a diagonal error alike. Bench run status_window fails on the RTL
-before the mend and passes after it, in the frozen bench and in the
-patched copy's (runs/status-window.rst). Run W10 laid the block out at
-that RTL (W9's stages P14 to R8, then the fix stage of commit 1ca95b0, run
-X13, and finish F8) and signed it off: **SIGNOFF PASS dpd_reconf: 28
-passed**, setup +11.5 ps at SS, hold +3.5 ps, static drop 2.73% on VDD and
-1.57% on VSS, and its final checks pass (runs/signoff-run.rst, section Run
-W10). Its fix stage holds the clock trunk through its route and gives the
-rail ends far from a tap a stack of their own, since W10's first finished
-database failed only the drop check, at 3.65% on VSS at such an end (run
-S14). The late change's ECO on F8's database (run E15, stopped in its second
-repair round), its sign-off and the views of both databases are still to
-run; release 1.0 below is built from the
-RTL before the mend, so both of its databases have the STATUS fault.
+**Both databases at the current RTL are signed off: the frozen block and
+the late change's ECO on it.** Commit 5e60656 mends STATUS, which showed
+SEED in the one cycle in which a solve ends, after a write-out's
+back-substitution and after a diagonal error alike. Bench run
+status_window fails on the RTL before the mend and passes after it, in the
+frozen bench and in the patched copy's (runs/status-window.rst).
+
+- The frozen block: run W10 laid it out at that RTL (W9's stages P14 to R8,
+  from an empty build/, then the fix stage of commit 1ca95b0, run X13, and
+  finish F8) and signed it off: **SIGNOFF PASS dpd_reconf: 28 passed**,
+  setup +11.5 ps at SS, hold +3.5 ps, static drop 2.73% on VDD and 1.57% on
+  VSS; its final checks pass (runs/signoff-run.rst, section Run W10). Its
+  fix stage holds the clock trunk through its route and gives the rail ends
+  far from a tap a stack of their own.
+- The late change: run E17 is `make eco` at commit 2cf24a1 on F8's
+  database (the patch and its first round, as in run E15, then three
+  repair rounds, the last at 8 ps of setup margin), and run S16 signed it
+  off: **SIGNOFF PASS dpd_reconf_eco: 29 passed**, setup +7.9 ps at SS,
+  hold +2.85 ps at FF, 714 cells added, 143 moved and 3,471 nets routed
+  again against the ECO's goals of at most 800, 800 and 3,800; its final
+  checks pass (runs/eco.rst, section Run E17; runs/signoff-run.rst,
+  section Run S16).
+- The hand-off views of both databases build and pass their check (run
+  V9, runs/views.rst).
+
+Both databases come from one build, W9's, copied and resumed at the fix
+stage, not from one run on an empty build/, and no release has been cut
+from them. Release 1.0 below is built from the RTL before the mend, so
+both of its databases have the STATUS fault.
 
 **Release 1.0 is commit 6ff67e8**, built from an empty build/ and signed
 off by release run W7, `make -j2 signoff RECORD=1`, started at 20:30 on 25
@@ -48,8 +60,8 @@ resumed and finished):
   dpd_reconf_eco (not signed off): 28 passed; open: goals**. It misses
   two of the ECO's goals, **806 cells added** against at most 800 and
   **4,035 nets routed again** against at most 3,800, which three attempts
-  (E9, E12 and E13, E14) did not close; both stay in signoff/pending with
-  their cause. Its function equals the patched RTL (equiv), setup (+1.1
+  (E9, E12 and E13, E14) did not close; at 6ff67e8 both stand in
+  signoff/pending with their cause. Its function equals the patched RTL (equiv), setup (+1.1
   ps at SS) and hold (+2.1 ps at FF) are met, its pins, outline and straps
   are the frozen block's, and its final checks pass. W7's ECO database is
   run E14's byte for byte, the best of the three attempts, and the
@@ -96,32 +108,30 @@ VDD and 2.44% on VSS (same record).
 | clock skew, every corner | 80 ps | 76.3 ps at SS, 64.4 ps at TT, 59.1 ps at FF | F8 |
 | SLVT share | at most 32% | 4.7% of cells | F8 |
 | static IR drop per rail, chip top's feed points | 3% (flow's aim 2%) | 1.60% VDD, 1.38% VSS (flow, placement P9); 2.73% VDD, 1.57% VSS (sign-off ir, with the fix stage's rail end stacks) | P9, W10 |
-| supply stacks' share of any routing layer, M2 to M7 | about 10% | 9.5% of M6 in the worst column; 12.4% in the worst 10.8 um window (the grid stage's stacks; the fix stage's 1,790 rail end stacks not counted) | P9 |
+| supply stacks' share of any routing layer, M2 to M7 | about 10% | 9.6% of M6 in the worst column, 12.4% in the worst 10.8 um window, and 7.5% of M7, the most closed vertical layer, with the fix stage's 1,790 rail end stacks (9.5%, 12.4% and 4.8% on the grid stage's stacks alone) | K1 |
 | detailed route | 0 markers | 0 router markers after the fix stage's route of the whole block; sign-off routing and drc pass | X13, W10 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 2 of 2 items passed (mutants check) | W10 |
 | line and branch coverage | 90% | 3 of 3 items passed (coverage check) | W10 |
 
-The ECO databases against the same targets, both on frozen databases of
-release 1.0's RTL (the late change has not run on F8): run E13, the ECO stages of
-release run W6 (commit 45e0256, on W6's frozen database, judged by W6's
-sign-off run), and run E14, the best ECO database (commit 1432e8f, merged
-as c2debdc, E13's first round with E14's repair rounds, in a copy of W6's
-build, judged by sign-off run S12). Neither is signed off:
+The late change's ECO database at the current RTL, run E17 (commit
+2cf24a1, on F8, judged by sign-off run S16), against the same targets, and
+release 1.0's ECO database, run E14, rebuilt by release run W7 at 6ff67e8:
 
-| target | required | E13 (release run W6, 45e0256) | E14, rebuilt by release run W7 (6ff67e8): release 1.0 | runs |
+| target | required | E17, current RTL | E14, release 1.0 | runs |
 |---|---|---|---|---|
-| function | equal to the patched RTL | equiv passes (scan_en held at 0); bench, gatesim and rtl pass on the patched copy | the same | W6, S12, W7 |
-| setup at SS, extracted | slack 0 | **-29.8 ps**, 35 of 29,116 endpoints (sample_data[3] to u_regressor.term_i_part[0][17]) | +1.1 ps (setup_slack_ns 0.001051) | W6, S12, W7 |
-| hold at FF, extracted | slack 0 | +1.5 ps | +2.1 ps | W6, S12, W7 |
-| clock insertion delay, SS / TT / FF | 350 ps | 347.1 / 279.5 / 244.4 ps | 347.0 / 279.4 / 244.4 ps | W6, W7 final checks |
-| clock skew, SS / TT / FF | 80 ps | 72.1 / 59.9 / 54.9 ps | 72.0 / 59.8 / 54.9 ps | W6, W7 final checks |
-| SLVT share | at most 32% | 4.4% | 4.3% | W6, W7 final checks |
-| static IR drop per rail | 3% | 2.83% VDD, 2.44% VSS (as frozen) | 2.83% VDD, 2.44% VSS (as frozen) | W6, S12, W7 |
-| detailed route | 0 markers | 0 markers, 0 unrouted; routing, lvs, drc, parasitics pass | the same | W6, S12, W7 |
-| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | frozen check passes | W6, S12, W7 |
-| full scan | every flop on a chain | scan shift passes, 16 chains, new flops on chains 5 to 7 | the same | W6, W7 final checks |
-| cells added / moved | at most 800 / 800 (ECO goals) | **807** / 123 by sign-off (S11) | **806** / 101 by sign-off | W6, S12, W7 |
-| nets routed again | at most 3,800 (ECO goal) | **4,265** by sign-off | **4,035** by sign-off | W6, S12, W7 |
+| function | equal to the patched RTL | equiv passes (scan_en held at 0); bench, gatesim and rtl pass on the patched copy | the same | S16, W7 |
+| setup at SS, extracted | slack 0 | +7.9 ps (setup_slack_ns 0.007857) | +1.1 ps (setup_slack_ns 0.001051) | S16, W7 |
+| hold at FF, extracted | slack 0 | +2.85 ps (hold_slack_ns 0.00285) | +2.1 ps | S16, W7 |
+| clock insertion delay, SS / TT / FF | 350 ps | 343.4 / 275.7 / 240.6 ps | 347.0 / 279.4 / 244.4 ps | E17, W7 final checks |
+| clock skew, SS / TT / FF | 80 ps | 77.1 / 64.5 / 59.3 ps | 72.0 / 59.8 / 54.9 ps | E17, W7 final checks |
+| SLVT share | at most 32% | 5.2% | 4.3% | E17, W7 final checks |
+| static IR drop per rail | 3% | 2.73% VDD, 1.58% VSS | 2.83% VDD, 2.44% VSS (as frozen) | S16, W7 |
+| detailed route | 0 markers | 0 markers, 0 unrouted; routing, lvs, drc, parasitics pass | the same | S16, W7 |
+| ports, pins, outline, M8 to M9 straps | as frozen | frozen check passes | frozen check passes | S16, W7 |
+| full scan | every flop on a chain | scan shift passes, 16 chains | the same | E17, W7 final checks |
+| cells added / moved | at most 800 / 800 (ECO goals) | 714 / 143 by sign-off | **806** / 101 by sign-off | S16, W7 |
+| nets routed again | at most 3,800 (ECO goal) | 3,471 by sign-off | **4,035** by sign-off | S16, W7 |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS dpd_reconf_eco: 29 passed** | SIGNOFF OPEN dpd_reconf_eco: 28 passed; open: goals | S16, W7 |
 
 Clock figures come from `scripts/clock_report.tcl` and the SLVT share from
 `scripts/cell_report.tcl`, both in the finish stage, and
@@ -148,6 +158,15 @@ Closed:
   rail ends far from a tap, and its final checks pass (runs/signoff-run.rst,
   section Run W10). W10 resumed W9's build, laid out from an empty build/;
   the fix stage of 1ca95b0 has not run from an empty build/.
+- The late change's ECO on F8 signs off: SIGNOFF PASS for dpd_reconf_eco
+  in run S16 (29 checks passed, goals among them) on run E17's database,
+  and its final checks pass (runs/signoff-run.rst, section Run S16). E17
+  (commit 2cf24a1) takes the first round of run E15 and adds a third
+  repair round at 8 ps of setup margin, since the first two rounds' own
+  view was 6.5 and 5.2 ps better than their extraction and they ended at
+  -4.0 ps (run E16, runs/eco.rst). The ECO's goals that release 1.0's
+  ECO database missed are met (714 cells added, 3,471 nets routed again),
+  and signoff/pending, which held them, is gone.
 - Release 1.0's frozen block signed off from an empty build/: SIGNOFF PASS for dpd_reconf in
   run W5, one `make signoff RECORD=1` without a stop (28 checks
   passed, among them slack, electrical, routing, drc, lvs, rtl, equiv,
@@ -177,11 +196,11 @@ Closed:
   and skew, feed points, the ring's chain and the reset lengths. Runs V1
   and V2 built them on the databases of F4 and of W5's F5, V4 and V5 on
   W6's frozen and ECO databases, V6 on E14's ECO database, V7 on both of
-  release run W7's databases, and each check passed (runs/views.rst).
+  release run W7's databases, V9 on F8 and E17, the two signed-off
+  databases at the current RTL, and each check passed (runs/views.rst).
   The integration notes give the ECO database's clock per corner, the new
   flops' arrivals, its share of the IR budget, its unchanged pins and the
-  register map's change; the ECO database's views are those of a database
-  that is not signed off.
+  register map's change.
 - The timing exceptions, each counted by mode with the registers and pins
   it covers (runs T2, T3 and T6, runs/exceptions.rst). In scan shift the
   asynchronous-reset exceptions covered 13,806 endpoints through the test
@@ -197,35 +216,33 @@ Closed:
 
 Open:
 
-- The late change's ECO on the current frozen database (F8) has no final
-  database, and its sign-off and the views of both databases have not run.
-  Run E15 routed the ECO's first round clean (2,772 nets routed again,
-  -154.1 ps at SS extracted) and finished one repair round (-5.0 ps at SS,
-  +2.7 ps hold at FF), and was stopped in its second round so that the
-  session could land its records (runs/eco.rst, section Run E15); `make
-  eco` in W10's build runs the repair rounds again from its first round.
-  The two repair rounds took 72 minutes in W7 (E15's first took 36) and
-  the ECO's sign-off takes about an hour; from an empty build/ the frozen
-  block takes about 2 hours 50 minutes to the fix stage on this machine
-  (W9), the fix stage 50 to 57 minutes (W10) and its sign-off 21 minutes
-  at 12 jobs, so both databases and their sign-off need more than one
-  session unless the build is kept. The cache that held W9's build was
-  found whole at the start of the second session of 27 December.
+- Neither database at the current RTL has been built in one run from an
+  empty build/, and no release is cut from them: F8 resumes W9's build at
+  the fix stage (W10), and E17 resumes E15's first round. From an empty
+  build/ the frozen block takes about 2 hours 50 minutes to the fix stage
+  on this machine (W9), the fix stage 50 to 57 minutes (W10), the ECO's
+  first round about 40 minutes (E15) and its three repair rounds about 90
+  (E17), and the two sign-off runs 21 and 28 minutes at 12 jobs (W10,
+  S16), so a release run takes about 6 hours and fits a session only when
+  started at its start.
 - The static drop on VDD is 2.73% of the 3% (W10), at a rail end of the
   top row, 14.7 um from its tap, that the fix stage's rail taps left
   without a stack: 309 of the 2,099 rail ends farther than 5.4 um from a
   tap found no free track (X13), most of them beside kept clock wires or
-  flops. The track loss of the fix stage's 1,790 extra stacks was not
-  measured, and flow/rail_taps.tcl repeats the stack geometry of
-  flow/grid.tcl, which the grid stage keeps as its own copy since a change
+  flops. The fix stage's 1,790 extra stacks close 2 to 3 points more of
+  each vertical layer (M7 from 4.8% to 7.5%) and 0.1 points more of M6's
+  worst column (9.6%), run K1 (runs/power-grid.rst). flow/rail_taps.tcl
+  repeats the stack geometry of flow/grid.tcl, which the grid stage keeps as its own copy since a change
   there redoes every stage from the grid on.
-- The clock skew at SS is 76.3 ps of the 80 ps (F8; release 1.0's was
-  72.1 ps).
-- Sign-off's hold figure is +3.5 ps at FF (W10; release 1.0's was +1.5
+- The clock skew at SS is 76.3 ps of the 80 ps on the frozen block (F8)
+  and 77.1 ps on the ECO database (E17); release 1.0's was 72.1 ps.
+- Sign-off's hold figure is +3.5 ps at FF on the frozen block (W10) and
+  +2.85 ps on the ECO database (S16; release 1.0's frozen block had +1.5
   ps), thin against the closing notes' 4 to 6 ps difference between a
-  block and the flat top. W10's hold path was not read. Release 1.0's
-  path (coefficient write register to the data pin of coefficient bank 0
-  at FF) and its cause were read (runs/final-paths.rst, run H1): the flow's stage scripts from
+  block and the flat top. W10's worst hold path is a coefficient write
+  register into the data pin of coefficient bank 0 at FF, as release
+  1.0's was (runs/final-paths.rst, section Sign-off's worst hold path (run
+  W10)), and the cause of both was read in run H1: the flow's stage scripts from
   the clock tree on add an early derate of 0.72 to the SRAMs' checks, which
   the constraints do not, so the flow sees the SRAMs' 50 ps hold time as
   36 ps and repaired those pins to +15.5 ps in its own view. Without that
@@ -235,32 +252,13 @@ Open:
   and up to 41.7 GB at 8 threads (runs X8, X9 and X13), and the whole run W5 took 286
   minutes on this machine; nothing else that routes can share the machine
   with it.
-- The late change's ECO database is not signed off, on two of the ECO's
-  goals. The best ECO database is run E14's (branch commit 1432e8f, merged
-  as c2debdc; runs/eco.rst, section Run E14): on E13's routed first round
-  it runs each repair round in an openroad session of its own, kept when
-  clean and not worse in setup, and lets the rounds size scan flops and
-  swap their flavor, which the cell list that no step may use (SDF*) had
-  kept at SDFHx1. Its sign-off run S12 (in a copy of W6's build) passes
-  slack (+1.1 ps at SS, hold +2.1 ps at FF), equiv, frozen, lvs, drc,
-  routing, gatesim, mutants, ir, clocks and every other check of the
-  configuration but goals: **806 cells added** against at most 800 (758 of
-  them the patch, 157 of those inverters) and **4,035 nets routed again**
-  against at most 3,800 by sign-off's count (the ECO's lists give 3,017).
-  S12's verdict line is SIGNOFF FAIL only because the branch's pending
-  file still held rows for checks that pass; S12b, the same run with the
-  current rows and `--record`, ends **SIGNOFF OPEN dpd_reconf_eco: 28
-  passed; open: goals**, and its figures are the ECO's row of
-  runs/signoff.csv. Three attempts did not close the goals:
-  E9 (843 cells, 4,547 nets), E12 and E13 with no cloning or buffering in
-  the setup repair and the clock trunk held (807, 4,265), and E14 (806,
-  4,035). They stay in signoff/pending with these figures; the goals were
-  not changed. Release run W7 rebuilt E14's database byte for byte from
-  an empty build/ at 6ff67e8, and its sign-off ended **SIGNOFF OPEN
-  dpd_reconf_eco (not signed off): 28 passed; open: goals** with the same
-  figures; its final checks pass (scan shift through all 16 chains,
-  four-state simulation, clock 347.0 / 279.4 / 244.4 ps insertion and
-  72.0 / 59.8 / 54.9 ps skew, SLVT 4.3%).
+- Release 1.0's ECO database (run E14, rebuilt by release run W7) is not
+  signed off, on two of the ECO's goals: **806 cells added** against at
+  most 800 and **4,035 nets routed again** against at most 3,800, by
+  sign-off's count (SIGNOFF OPEN dpd_reconf_eco: 28 passed; open: goals,
+  runs S12 and W7); three attempts on release 1.0's frozen database (E9,
+  E12 and E13, E14) did not close them (runs/eco.rst). The goals were not
+  changed. The ECO at the current RTL meets them (E17, S16).
 - Release 1.0 is made with its ECO database not signed off (the item
   above). Its run W7 (commit 6ff67e8) took 299 minutes for the stages of
   both databases and, after a resume, 75 minutes for the two sign-off runs
@@ -285,7 +283,8 @@ Open:
   to 3,800 after runs E4 and E5 showed that the wires over the new cells
   must be routed again, with the derivation in the configuration.
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
-  pin channels, above the 10% budget, although each column is within it.
+  pin channels, above the 10% budget, although each column is within it
+  (P9; the same with the fix stage's rail end stacks, K1).
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps
   every flop for the register-by-register comparison.
 - The five mutants that survive sign-off's mutants check are proved
@@ -320,8 +319,9 @@ Open:
   At commit e87324e, with bench run status_window, it passed in 1,509 s
   (25 minutes) on a clean clone with an empty HOME, beside run W8's global
   route, over the 20 minutes aimed at; its mutants check took 647 s.
-- Sign-off's own drop (2.83% on VDD) is within the 3% limit but above the
-  flow's 1.60% and the 2% aim, so the margin that routing and the ECO may
+- Sign-off's own drop (2.73% on VDD at the current RTL, W10 and S16; 2.83%
+  in release 1.0) is within the 3% limit but above the flow's 1.60% and
+  the 2% aim, so the margin that routing and the ECO may
   use is smaller than the grid design assumed. The difference lies in where
   the logic current is put. The flow spreads it by cell area, while sign-off
   gives each of the factor banks' SRAM clock buffers its own 35 uW, at row

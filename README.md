@@ -12,7 +12,8 @@ ASAP7 at 900 MHz with 18 SRAM macros and one rotation lane.
 ![routed layout](runs/final.png)
 
 The picture is the routed and filled frozen database of run F8 at the
-current RTL (see runs/).
+current RTL; runs/eco-final.png is the late change's ECO database, run
+E17, drawn the same way (see runs/).
 
 **Both databases at the current RTL are signed off: the frozen block and
 the late change's ECO on it.** Commit 5e60656 mends STATUS, which showed
@@ -319,6 +320,8 @@ Open:
   At commit e87324e, with bench run status_window, it passed in 1,509 s
   (25 minutes) on a clean clone with an empty HOME, beside run W8's global
   route, over the 20 minutes aimed at; its mutants check took 647 s.
+  At commit adc5298, after runs E17 and S16, it passed in 757 s on a clean
+  clone with an empty HOME, the machine otherwise idle.
 - Sign-off's own drop (2.73% on VDD at the current RTL, W10 and S16; 2.83%
   in release 1.0) is within the 3% limit but above the flow's 1.60% and
   the 2% aim, so the margin that routing and the ECO may

@@ -317,10 +317,11 @@ the cycles from its write-back to the end of SOLVE. The design reports a
 fill of 763 cycles, 3 more than the model, because it raises the first row
 request one cycle after SOLVE starts and issues the first boundary operation
 3 cycles after the last column rather than 1. The rate and the span are the
-same in both, and the rate is the figure that is checked. Two lanes with three rows
-in flight reach only 243 cycles a row, because a row spends at least about
-684 cycles in flight. A two-lane build needs four rows in flight and five
-slots to reach 233. The design is built with one lane.
+same in both. The bench's workload run checks the rate at 465 cycles a row
+and ROW_FILL at 763 cycles. Two lanes with three rows in flight reach only
+243 cycles a row, because a row spends at least about 684 cycles in flight.
+A two-lane build needs four rows in flight and five slots to reach 233. The
+design is built with one lane.
 
 Units
 -----

@@ -757,6 +757,9 @@ module dpd_reconf_tb;
     // the first row alone issues 465 lane operations before its write-back
     if (fill < 16'd465)
       fail($sformatf("ROW_FILL %0d is shorter than one row", fill));
+    // the specification, section Solver schedule: the design reports a fill of 763 cycles
+    if (fill != 16'd763)
+      fail($sformatf("ROW_FILL %0d, expected 763 cycles from the start of SOLVE to the first write-back", fill));
     if (row_cycles != 465)
       fail($sformatf("steady-state row rate %0d cycles, expected 465 with one lane", row_cycles));
   endtask

@@ -188,6 +188,11 @@ S16   sign-off of E17: SIGNOFF      signoff  +7.9    0        +2.9   .         0
 V9    views of F8 and E17           views    .       .        .      .         .       .        .
 K1    track loss of F8's rail end   grid     .       .        .      .         .       .        .
       stacks
+B1    workload run checks ROW_FILL  bench    .       .        .      .         .       .        .
+      at 763: bench group
+B2    B1 on the patched copy        bench    .       .        .      .         .       .        .
+B3    B1's bench on the fill        bench    .       .        .      .         .       .        .
+      counter fault: fails
 ====  ============================  =======  ======  =======  =====  ========  ======  =======  ==========
 
 The records beside this table are First synthesis and the number of lanes
@@ -321,4 +326,7 @@ E17; Whole sign-off run, section Run S16). V9 builds the views of F8 and
 E17 (Hand-off views of the frozen database, run V9). K1 counts the tracks
 that F8's supply stacks close, the fix stage's rail end stacks included
 (Power grid of one-cut stacks, section Track loss with the rail end
-stacks).
+stacks). B1 and B2 run the bench group of each configuration with the
+workload run's ROW_FILL check, and B3 runs that bench and the one before
+it on the RTL with the fill counter's one-line fault (ROW_FILL in the
+workload run).

@@ -150,6 +150,13 @@ Closed:
   bench runs, and the full RTL at one lane, frozen at 5e60656, passing every
   bench run against the model, with mutants and coverage above their bars
   (CI at e87324e).
+- The bench's workload run requires ROW_FILL to read 763 cycles, the
+  design's fill in the specification (section Solver schedule). Before,
+  it required only at least 465, and the fill counter counting down (a
+  one-line fault in the solver) passed every test. Runs B1 and B2 pass
+  the bench group of both configurations with the check, and run B3
+  shows the workload run failing on that fault with the check and passing
+  without it (runs/row-fill.rst).
 - The power grid of one-cut stacks on track with staggered rail taps
   (runs/power-grid.rst): the flow's drop with the chip top's feed points is
   1.60% and every layer's loss per column is within 10%.
@@ -286,6 +293,10 @@ Open:
 - The M6 stacks close 12.4% of the tracks in the worst 10.8 um window of the
   pin channels, above the 10% budget, although each column is within it
   (P9; the same with the fix stage's rail end stacks, K1).
+- The workload run's ROW_FILL check has run on the RTL only (B1, B2 and
+  CI). Sign-off's gate-level runs of the synthesized and final netlists
+  have not run it: W10 and S16 signed off the two databases with the bench
+  before it. The long run (`make long`) does not check its fill.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps
   every flop for the register-by-register comparison.
 - The five mutants that survive sign-off's mutants check are proved

@@ -69,5 +69,8 @@ What was not run
   equal to the RTL by sign-off's equiv check in those runs.
 - The long run (``make long``, not in CI) still checks only the row count,
   the span and the rate; its fill has not been read against a figure.
-- The mutants and coverage checks with the new check run in CI (``make
-  check``); their figures are in the README's CI item.
+- The mutants and coverage checks ran with the new check only in local CI
+  (``.ci/run`` on a clean clone of commit c781894 with an empty HOME, 1,170
+  s): coverage 99.5% of lines and 99.1% of branches, mutants 27 of 30 and
+  17 of 20 caught. No drawn mutant touches the fill counter other than
+  112, which stays a survivor; the README lists the survivors.

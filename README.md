@@ -299,7 +299,15 @@ Open:
   before it. The long run (`make long`) does not check its fill.
 - Nine RTL registers drive nothing and are kept by synthesis, which keeps
   every flop for the register-by-register comparison.
-- The five mutants that survive sign-off's mutants check are proved
+- Sign-off's mutants check in local CI at commit c781894 caught 27 of 30
+  mutants over all modules and 17 of 20 in control logic, and six
+  survived: 3, 24, 29, 111, 112 and 102. Mutant 102 (regressor_generator,
+  line 179: `step == STEP_REFERENCE` stuck at 1 for reference_i, so that
+  the reference register loads the capture data in every active step) is
+  not among the survivors that runs/mutants.rst covers, and has neither a
+  test that kills it nor a proof. It was read from that run's
+  mutants/mutants.csv and has not been analysed further.
+- Five of the six survivors, 3, 24, 29, 111 and 112, are proved
   equivalent to the RTL by the project's own formal checks (runs M1, M7, M9,
   M12 and M15, runs/mutants.rst), 3, 29, 111 and 112 under invariants of the
   original design that are proved first. 111 is proved with a model of the
@@ -333,6 +341,9 @@ Open:
   route, over the 20 minutes aimed at; its mutants check took 647 s.
   At commit adc5298, after runs E17 and S16, it passed in 757 s on a clean
   clone with an empty HOME, the machine otherwise idle.
+  At commit c781894, with the workload run's ROW_FILL check, it passed in
+  1,170 s (19.5 minutes) the same way, the machine otherwise idle; its
+  mutants check took 602 s and the patched copy's bench 561 s.
 - Sign-off's own drop (2.73% on VDD at the current RTL, W10 and S16; 2.83%
   in release 1.0) is within the 3% limit but above the flow's 1.60% and
   the 2% aim, so the margin that routing and the ECO may
